@@ -17,8 +17,9 @@ ports. The numbers and rules here are the ones that the testbench checks.
 
 Every stream follows AXI4-Stream. A beat transfers in a cycle in which
 ``tvalid`` and ``tready`` are both high. A sender never withdraws ``tvalid``
-or changes the beat while ``tready`` is low. All reset pins are active low
-and asynchronous to every clock.
+or changes the beat while ``tready`` is low, except that the block drops
+``cpl_tvalid`` and ``prg_tvalid`` when a reset closes the port (section 9.2).
+All reset pins are active low and asynchronous to every clock.
 
 2 Ports
 =======
@@ -105,6 +106,11 @@ header is accepted after it. A configuration packet with a cap of 0 or with
 more than one beat is dropped and changes nothing. A packet of any other type
 is dropped up to its last beat. After reset the cap is 8 and the offset is 1.
 
+A beat with ``fab_in_tuser`` set always starts a new packet. A packet of
+another kind that is still open at that beat is dropped (a configuration
+packet without its last beat changes nothing). A beat with ``fab_in_tuser``
+clear outside a packet is dropped.
+
 4.2 Malformed requests
 ----------------------
 
@@ -122,9 +128,9 @@ A malformed request is still owed its LLR page. It completes with status
 ------------------
 
 At most eight merge requests may be owed an LLR page at once. A header beat is
-not accepted (``fab_in_tready`` stays low) while eight are owed. A request
-stops being owed when its LLR page starts to load, is drained, or is judged
-lost (section 6.3).
+not accepted (``fab_in_tready`` stays low) while eight are owed, and other
+beats are accepted as usual. A request stops being owed when its LLR page
+starts to load, is drained, or is judged lost (section 6.3).
 
 5 LLR stream
 ============
@@ -147,7 +153,9 @@ Bits of llr_tuser   Meaning
 A page is four codewords of 544 beats, in codeword order 0 to 3, with the
 first-beat bit on beat 0 and ``llr_tlast`` on beat 543 of each. The NAND read
 path delivers pages in the order in which their merge requests were accepted
-at ``fab_in``, one page for every merge request, well formed or not.
+at ``fab_in``, one page for every merge request, well formed or not. The
+first beat of a page must come at least 20 ns after its header was accepted
+at ``fab_in``, so that the request's tag has reached the owed list.
 
 6 Page matching and ordering
 ============================
@@ -160,8 +168,10 @@ waits for a beat that has the first-beat bit set and codeword index 0, and
 drops every other beat while it waits. On such a beat with tag ``T``:
 
 1. If no owed request has tag ``T``, the page is drained.
-2. If the oldest owed request has another tag, it is judged lost (section
-   6.3) and the step is repeated.
+2. If the oldest owed request has another tag and has reached the merge
+   tracker (or is malformed), it is judged lost (section 6.3) and the step
+   is repeated. If it has not reached the merge tracker, ``llr_tready``
+   stays low until it has.
 3. If the oldest owed request has tag ``T`` and is malformed, the page is
    drained and the request stops being owed.
 4. If the oldest owed request has tag ``T`` and has reached the merge tracker,
@@ -170,8 +180,10 @@ drops every other beat while it waits. On such a beat with tag ``T``:
    tracker.
 
 The merge tracker holds two pages. Requests behind them wait in the fabric
-FIFO, and their LLR pages wait at step 5, so a page is never drained for a
-request that is merely queued.
+FIFO, and their LLR pages wait at steps 2 and 5, so a page is never drained
+for a request that is merely queued. A request reaches the merge tracker only
+after its tag has reached the owed list. While a page waits, its first beats
+stay in the LLR FIFO, and ``llr_tready`` falls when that FIFO is full.
 
 A page that loads must then arrive whole: codewords 0 to 3 in order, every
 beat with the same tag, the right codeword index and first-beat bit, and
@@ -265,15 +277,23 @@ request that had no completion. A program stream cut by a reset is left
 without ``prg_tlast``, and the sequencer must discard it.
 
 ``rst_llr_n`` alone resets the LLR domain and both sides of the LLR FIFO. A
-page that was loading ends with status ``LLR_ABORT``. Other pages are not
-touched.
+page that was loading ends with status ``LLR_ABORT``. Requests that were
+still owed a page stay owed.
+
+The NAND read path must follow these resets as follows. After ``rst_core_n``
+or ``rst_fab_n`` it must not start any page of a request accepted before the
+reset (the rest of a page already started may still arrive, and is dropped).
+After ``rst_llr_n`` alone it must send again, from codeword 0, every page
+that it had not delivered in full, because beats held in the LLR FIFO are
+lost.
 
 9.2 Handshakes
 --------------
 
 When a reset pin falls, every port behind which that reset acts closes
-(``tready`` or ``tvalid`` low) within three cycles of the port's own clock,
-from a flip-flop. The logic behind is reset only after every such port has
+(``tready`` or ``tvalid`` low) within four cycles of the port's own clock
+(two synchronizer stages, the port flop and one cycle of sampling), from a
+flip-flop. The logic behind is reset only after every such port has
 closed, so no transfer is accepted into logic that is in reset. The ports
 that each pin closes are listed in the next table.
 

@@ -205,8 +205,8 @@ Let L be the cycles from issuing a block column's APP read to the cycle in
 which the layer's minima are committed, and P the cycles from issuing a Q
 read to writing that column's APP values. Phase 1 reads in cycles 0 to 67,
 phase 2 writes in cycles ``68 + L + P`` to ``135 + L + P``, and the slot reads
-again at cycle ``2W``, so ``2W >= 136 + L + P``. The design holds L to 6 or
-fewer and P to 2 or fewer, so W is 72.
+again at cycle ``2W``, so ``2W >= 136 + L + P``. The design aims at L of 6
+or fewer and P of 2 or fewer, so that W is 72.
 
 The syndrome is folded during phase 2. The last write of each block column in
 an iteration (its write in the last of its four layers) is rotated to each of
@@ -235,7 +235,8 @@ requirement                                                   7,600
 ============================================================  ==========
 
 The margin is 112 cycles (1.5%). Each cycle added to W costs 104 cycles a
-page, so W must be 72. The encoder and the program stream overlap the next
+page, so W = 73 (7,592 cycles) still meets the requirement and W = 74
+(7,696) does not. The encoder and the program stream overlap the next
 page's decoding. LLR input at full rate takes 5,440 ns a page.
 
 5 Memories
@@ -327,7 +328,9 @@ Signal                     Width  Dir  Meaning
 =========================  =====  ===  =====================================================
 
 Headers and owed tags reach the core in the same order. The k-th header
-taken by the tracker belongs to the k-th owed tag. ``owed_valid`` is never
+taken by the tracker belongs to the k-th owed tag, and the tracker takes a
+header only once its owed tag has arrived, because the two cross in separate
+FIFOs. ``owed_valid`` is never
 refused, because the credit at ``fab_in`` keeps eight or fewer owed. Dirty
 lines are written into the dirty buffer of the header's entry by the ingress,
 and ``packet_end_valid`` follows the last write.
@@ -496,15 +499,19 @@ The internal resets are listed in the next table.
 =========  ===========================  =======================  ==========================
 Domain     Pins that reset it           Assertion after seen     Reset asserted after fall
 =========  ===========================  =======================  ==========================
-core       rst_core_n, rst_fab_n        12 cycles                14 ns or less
-fabric     rst_core_n, rst_fab_n        10 cycles                15 ns or less
+core       rst_core_n, rst_fab_n        12 cycles                15 ns or less
+fabric     rst_core_n, rst_fab_n        10 cycles                16.25 ns or less
 LLR        all three                    2 cycles                 12.5 ns or less
 =========  ===========================  =======================  ==========================
 
-The last port that a pin closes is ``llr_tready``, within 10 ns (three cycles
-of clk_llr and one of sampling). ``rst_llr_n`` also flushes the core side of
-the LLR FIFO, once the core sees the LLR domain in reset, and ``llr_tready``
-opens only after that flush has ended.
+A pin is seen within three cycles (two synchronizer stages and one of
+sampling). The last port that a pin closes is ``llr_tready``, within 10 ns
+(four cycles of clk_llr), so every port is closed before any internal reset.
+``rst_llr_n`` also flushes the core side of the LLR FIFO. The core stops
+reading that FIFO as soon as it sees the LLR port closing, which is at least
+one clk_llr cycle before the write pointer is reset, so no stale beat is read
+while the pointers jump. ``llr_tready`` opens only after the flush has
+ended.
 
 7.3 Scan
 --------

@@ -1,0 +1,257 @@
+.. ------------------------------------------------------------------------------
+.. design_review.rst
+.. Faults found in the plan and their fixes
+.. ------------------------------------------------------------------------------
+
+==========================
+Hyalite-RMW Design Review
+==========================
+
+1 Plan review
+=============
+
+The first plan was read against the requirements by reviewers who had no
+part in it. Each fault below was shown with a concrete case. The fixes are
+part of the Specification and the Interface. The faults are listed in the
+next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Page N's last codeword takes 5 iterations while page N+1's first
+       converges after 1, so N+1 unloads into region 0 before the encoder
+       has read page N there. A long ``prg_tready`` stall does the same at 3
+       iterations. Page N is programmed with foreign data and reported good.
+     - serious
+     - The tracker owns the four regions. A slot unloads only into a region
+       released to its page and holds its decisions until then. The encoder
+       starts a page only when all four codewords are unloaded and the dirty
+       lines have arrived.
+     - Bench run ``mixed`` (5 then 1, and 3, 4, 3, 4, with 20,000-cycle
+       ``prg_tready`` stalls); tracker assertion on unload regions.
+   * - 2
+     - With minima of layer ``l`` in macro ``(l+1) mod 3``, layer 7's window
+       puts 68 reads, 68 writes and 17 prefetches on one single port in 144
+       cycles.
+     - serious
+     - Minima of layers 0 to 7 in macros 2, 2, 0, 1, 2, 0, 1, 2.
+     - Wrapper assertion against two accesses in a cycle; workload run.
+   * - 3
+     - A wall column of two APP macros and a check macro is 218 um with
+       halos, against a core about 216 to 220 um tall.
+     - serious
+     - Each wall column is one APP macro over one check macro (126 um),
+       standing on the south part of the core. The dirty buffers move to
+       the north band.
+     - Floorplan script's column and channel check; CI floorplan check.
+   * - 4
+     - LLR pages matched by order alone. A core reset in the middle of page
+       5 flushes the loader while the NAND path sends the rest of page 5 and
+       page 6, and every later page is shifted by one with good
+       completions.
+     - serious
+     - Every accepted request is owed one page. The tag travels on
+       ``llr_tuser``, pages are matched by tag, and a page for no owed
+       request is drained.
+     - Bench runs ``resets`` and ``malformed``.
+   * - 5
+     - At cap 15 both slots hold codewords of one page. Slot A fails and
+       completes, and slot B fails 136 cycles later and completes the same
+       tag again, which the fabric may have reused.
+     - serious
+     - One completion per page. The other codeword of the page stops at its
+       next window boundary. Entries are kept by sequence, not tag.
+     - Bench run ``failures`` (cap 1 and cap 15, tag reused at once, LLRs
+       delayed by 10 us).
+   * - 6
+     - A returning slot must restart in its own half of the frame, so a
+       turnover of 264 cycles costs 288 and W = 73 leaves only 8 cycles of
+       margin.
+     - minor
+     - Budget corrected to 7,488 cycles a page. W = 72 is required.
+     - Workload run (``page_cycles``, ``window_cycles``,
+       ``turnover_cycles``).
+   * - 7
+     - A weight-4 base matrix cannot be free of 4-cycles, and rank 511 of H
+       does not give every data word a parity.
+     - minor
+     - Girth 6 or more of the lifted H, and rank 511 of H_p.
+     - Model self-test (girth, rank, encoder on random data).
+   * - 8
+     - Ports took transfers for two or three cycles after a reset pin fell,
+       because each reset is synchronized before use.
+     - minor
+     - Replaced by the fix of section 2, case 4: ports close from a flop
+       and the logic behind is reset only after every port has closed.
+     - Bench run ``resets`` (handshakes checked after each pin falls).
+   * - 9
+     - Striped at 96 bits a word without a write mask, a codeword takes 136
+       words of each staging macro, and two do not fit.
+     - minor
+     - Four half-columns packed into three words (102 words a codeword).
+     - Workload run at full LLR rate with both staging buffers in use.
+   * - 10
+     - About 2,400 timed macro inputs each need about 40 ps of hold delay at
+       FF, some 7,000 to 10,000 buffers.
+     - minor
+     - Macro clock pins are clocked about 40 ps early as a scheduled offset.
+     - Hold-buffer share at FF after the clock tree; offset table.
+   * - 11
+     - Clock insertion to the far staging macros is close to 350 ps from a
+       south-east clock port.
+     - minor
+     - ``clk_core`` enters at the middle of the east edge with an M7 trunk.
+     - Insertion report after the clock tree.
+
+2 Second review of the plan
+===========================
+
+A second reading of the plan and the requirements gave four more cases. The
+outcome of each is listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The tracker is full (A waits for ``prg_tready``, B holds the other
+       entry) and C's header waits in the fabric FIFO. C's LLR page arrives,
+       matches no tracker entry and is drained, so C later waits forever.
+     - serious
+     - Each accepted header's tag crosses to the core on its own queue and
+       joins the owed list. A page that matches an owed request not yet in
+       the tracker waits with ``llr_tready`` low. Headers stop at eight owed.
+     - Bench run ``malformed`` (full tracker with a queued third request).
+   * - 2
+     - After ``rst_core_n`` alone between codewords 1 and 2 of page T, the
+       fabric resends T, and old codewords 2 and 3 are taken as the new
+       codewords 0 and 1. After ``rst_fab_n`` alone mid-packet, the next
+       dirty beat is parsed as a header.
+     - serious
+     - ``llr_tuser`` carries the codeword index and a first-beat flag, and
+       the loader starts a page only on the first beat of codeword 0.
+       ``fab_in_tuser`` marks the first beat of a packet, and the parser
+       drops beats up to it after a reset. The fabric must not reuse a tag
+       for another flash page before its earlier LLR pages are delivered.
+     - Bench run ``resets`` (core reset at each codeword of a page while
+       LLRs keep coming, fabric reset mid-packet).
+   * - 3
+     - A's LLR page is lost, B's arrives and converges in both slots, but the
+       slots may not unload while A holds the regions. Neither completes and
+       the LLR stream stops.
+     - serious
+     - A page that matches a younger owed request fails every older request
+       that has no page with ``NO_LLR`` and frees its entry and regions.
+     - Bench run ``malformed`` (lost page).
+   * - 4
+     - Raw reset pins gated ``tready`` and ``tvalid`` combinationally, so a
+       pin that falls asynchronously changes a handshake inside the
+       neighbour's setup window.
+     - serious
+     - Each pin is synchronized into the clock of every port that it
+       affects, the port closes from a flop, and the logic behind is reset
+       only after the ports have closed. The minimum reset length covers
+       the delay.
+     - Bench run ``resets``; crossings check in sign-off.
+
+3 Review of the changed architecture
+====================================
+
+The cases of section 2 changed the plan: the first-beat flags and the
+codeword index on the streams, the owed list with its credit, and the reset
+sequence that closes ports before the logic behind them is reset. The changed
+plan was read against the requirements by a reviewer who had no part in it.
+The faults that were shown are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Both entries are busy, R3 and R4 are owed with their headers still
+       queued, and R4's page arrives. R3 is judged lost and leaves the owed
+       list, so R3's header is later paired with R4's tag and R4's page is
+       programmed with R3's dirty lines.
+     - serious
+     - A request is judged lost only once its header has reached the
+       tracker. Until then the page waits with ``llr_tready`` low.
+     - Bench run ``malformed`` (lost page behind a full tracker).
+   * - 2
+     - The header and the owed tag cross in separate FIFOs, so the header
+       can reach the tracker one cycle before its tag. The tag then arrives
+       as waiting and its page waits forever.
+     - serious
+     - The tracker takes a header only once its owed tag has arrived.
+     - Tracker assertion; every bench run with pages.
+   * - 3
+     - A page can reach the loader before its owed tag (3 ns against 5.5 ns
+       of crossing), and is drained.
+     - serious
+     - The first beat of a page must come at least 20 ns after its header
+       was accepted (Interface, section 5).
+     - Bench drivers keep the rule; integration note.
+   * - 4
+     - After a group reset the NAND path still delivers pages of requests
+       accepted before it. A stale page can then fail a resent request or be
+       merged into a reused tag.
+     - serious
+     - The NAND path must not start a page of a request accepted before the
+       reset (Interface, section 9.1).
+     - Bench run ``resets`` follows the rule; integration note.
+   * - 5
+     - ``rst_llr_n`` flushes beats of the next page held in the LLR FIFO, so
+       that page's request gets ``NO_LLR`` or hangs.
+     - serious
+     - After ``rst_llr_n`` the NAND path sends again, from codeword 0, every
+       page it had not delivered in full.
+     - Bench run ``resets`` (LLR reset across a page boundary).
+   * - 6
+     - During an LLR flush the write pointer jumps at the same edge as the
+       reset flag, so the core can read one stale beat.
+     - serious
+     - The core stops reading on the LLR port closing, at least one clk_llr
+       cycle before the pointers are reset.
+     - Bench run ``resets``; crossings check.
+   * - 7
+     - If the first synchronizer stage misses the falling pin, a port closes
+       on the fourth edge and the internal resets come later than stated.
+     - minor
+     - Bounds stated as four cycles, 15 ns and 16.25 ns. The order of
+       closing before reset holds.
+     - Bench run ``resets`` (handshakes after each pin falls).
+   * - 8
+     - Closing ``prg_tvalid`` or ``cpl_tvalid`` while ``tready`` is low
+       withdraws a beat, which the stream rules forbid.
+     - minor
+     - The reset exception is stated in the Interface, section 1.
+     - Bench run ``resets``.
+   * - 9
+     - Framing after an unknown packet or a configuration beat without its
+       last beat was not defined.
+     - minor
+     - A beat with the first-beat flag always starts a new packet, and a
+       stray beat outside a packet is dropped.
+     - Bench run ``malformed``.
+   * - 10
+     - W = 73 gives 7,592 cycles a page, which meets 7,600, so "W must be
+       72" was too strict.
+     - minor
+     - W of 73 or less is required, with 72 as the design point.
+     - Workload run (``window_cycles``).
