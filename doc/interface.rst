@@ -127,9 +127,9 @@ A malformed request is still owed its LLR page. It completes with status
 4.3 Request credit
 ------------------
 
-At most eight merge requests may be owed an LLR page at once. A header beat is
-not accepted (``fab_in_tready`` stays low) while eight are owed, and other
-beats are accepted as usual. A request stops being owed when its LLR page
+At most eight merge requests may be owed an LLR page at once. While eight are
+owed, ``fab_in_tready`` stays low for every beat, because a ready driven from
+a flop cannot see whether the next beat is a header. A request stops being owed when its LLR page
 starts to load, is drained, or is judged lost (section 6.3).
 
 5 LLR stream
@@ -188,7 +188,9 @@ stay in the LLR FIFO, and ``llr_tready`` falls when that FIFO is full.
 A page that loads must then arrive whole: codewords 0 to 3 in order, every
 beat with the same tag, the right codeword index and first-beat bit, and
 ``llr_tlast`` exactly on beat 543. Any other beat ends the page with status
-``LLR_ABORT``, and that beat is then judged afresh as in the waiting state.
+``LLR_ABORT``, and that beat is then judged afresh as in the waiting state. A
+page that breaks on its own first beat (a first beat with ``llr_tlast`` set)
+drops that beat instead.
 
 6.2 Tag reuse
 -------------
