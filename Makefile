@@ -1,0 +1,117 @@
+# ------------------------------------------------------------------------------
+# Makefile
+# Build stages of the merger block
+# ------------------------------------------------------------------------------
+
+NUM_THREADS ?= 8
+BUILD       := build/hyalite_rmw
+LOGS        := $(BUILD)/logs
+RTL_FILES   := $(sort $(wildcard rtl/*.sv))
+SDC_FILES   := $(sort $(wildcard constraints/*.sdc))
+FLOW_COMMON := flow/platform.tcl
+
+export BUILD_DIR   := $(BUILD)
+export NUM_THREADS
+export TMPDIR      ?= /tmp
+
+OPENROAD := openroad -no_init -exit
+
+# An object that matched nothing in the constraints is an error.
+UNMATCHED := STA-[0-9]+\] .*(not found|no valid objects)
+
+.PHONY: all ci ci-flow synth floorplan pdn scan place check-floorplan clean FORCE
+
+all: place
+
+ci:
+	scripts/ci.sh
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# Each stage depends on a stamp that holds the sha256 of its inputs (and of
+# the RTL file list). The stamp is rewritten only when the hash changes, so
+# a stage is redone for new content and never for a new date.
+$(BUILD)/%.inputs: FORCE
+	@mkdir -p $(LOGS)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/synth.inputs:     flow/synth.tcl $(RTL_FILES)
+$(BUILD)/floorplan.inputs: flow/floorplan.tcl $(FLOW_COMMON) $(BUILD)/1_synth.v
+$(BUILD)/pdn.inputs:       flow/pdn.tcl $(FLOW_COMMON) $(BUILD)/2_floorplan.odb
+$(BUILD)/scan.inputs:      flow/scan_swap.tcl $(FLOW_COMMON) $(BUILD)/3_pdn.odb
+$(BUILD)/place.inputs:     flow/place.tcl flow/scan_trace.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/4_scan.odb
+$(BUILD)/check.inputs:     flow/check_floorplan.tcl flow/scan_trace.tcl $(FLOW_COMMON) $(BUILD)/ci_placed.odb
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+synth:     $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn:       $(BUILD)/3_pdn.odb
+scan:      $(BUILD)/4_scan.odb
+place:     $(BUILD)/5_place.odb
+
+$(BUILD)/1_synth.v: $(BUILD)/synth.inputs
+	RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 \
+	    || (tail -20 $(LOGS)/1_synth.log; exit 1)
+	@grep -A3 "Chip area" $(BUILD)/reports/synth_stat.txt | head -1
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.inputs
+	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 \
+	    || (grep -v "STA-1212" $(LOGS)/2_floorplan.log | tail -20; exit 1)
+
+$(BUILD)/3_pdn.odb: $(BUILD)/pdn.inputs
+	$(OPENROAD) flow/pdn.tcl > $(LOGS)/3_pdn.log 2>&1 \
+	    || (tail -20 $(LOGS)/3_pdn.log; exit 1)
+
+$(BUILD)/4_scan.odb: $(BUILD)/scan.inputs
+	$(OPENROAD) flow/scan_swap.tcl > $(LOGS)/4_scan.log 2>&1 \
+	    || (tail -20 $(LOGS)/4_scan.log; exit 1)
+
+# Global placement, stitching and the constraint checks only
+$(BUILD)/ci_placed.odb: $(BUILD)/place.inputs
+	PLACE_REPAIR=0 $(OPENROAD) flow/place.tcl > $(LOGS)/5_place_ci.log 2>&1 \
+	    || (tail -20 $(LOGS)/5_place_ci.log; exit 1)
+	@! grep -E "$(UNMATCHED)" $(LOGS)/5_place_ci.log
+
+$(BUILD)/5_place.odb: $(BUILD)/place.inputs
+	PLACE_REPAIR=1 $(OPENROAD) flow/place.tcl > $(LOGS)/5_place.log 2>&1 \
+	    || (tail -20 $(LOGS)/5_place.log; exit 1)
+	@! grep -E "$(UNMATCHED)" $(LOGS)/5_place.log
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+$(BUILD)/check_floorplan.log: $(BUILD)/check.inputs
+	CHECK_DB=$(BUILD)/ci_placed.odb $(OPENROAD) flow/check_floorplan.tcl > $@.new 2>&1 \
+	    || (grep -v "PSM-0039" $@.new | tail -30; exit 1)
+	@mv $@.new $@
+	@tail -3 $@
+
+check-floorplan: $(BUILD)/check_floorplan.log
+
+ci-flow: $(BUILD)/ci_placed.odb check-floorplan
+
+clean:
+	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------------------
+# Protocol models (outside CI)
+# ------------------------------------------------------------------------------
+
+MURPHI := build/murphi
+
+.PHONY: model
+model:
+	mkdir -p $(MURPHI)
+	rumur --threads 2 --deadlock-detection stuck -o $(MURPHI)/rmw_messages.c model/murphi/rmw_messages.m
+	cc -O2 -mcx16 -o $(MURPHI)/rmw_messages $(MURPHI)/rmw_messages.c -lpthread
+	$(MURPHI)/rmw_messages > $(MURPHI)/rmw_messages.log
+	rumur --threads 2 --deadlock-detection stuttering -o $(MURPHI)/tracker_pipeline.c model/murphi/tracker_pipeline.m
+	cc -O2 -mcx16 -o $(MURPHI)/tracker_pipeline $(MURPHI)/tracker_pipeline.c -lpthread
+	$(MURPHI)/tracker_pipeline > $(MURPHI)/tracker_pipeline.log
