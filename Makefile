@@ -115,3 +115,21 @@ model:
 	rumur --threads 2 --deadlock-detection stuttering -o $(MURPHI)/tracker_pipeline.c model/murphi/tracker_pipeline.m
 	cc -O2 -mcx16 -o $(MURPHI)/tracker_pipeline $(MURPHI)/tracker_pipeline.c -lpthread
 	$(MURPHI)/tracker_pipeline > $(MURPHI)/tracker_pipeline.log
+
+# ------------------------------------------------------------------------------
+# Own checks: four-state simulation and scan shift
+# ------------------------------------------------------------------------------
+
+.PHONY: xcheck xcheck-netlist scan-check scan-check-ci
+
+xcheck:
+	tests/xcheck/run_xcheck.sh rtl
+
+xcheck-netlist: $(BUILD)/1_synth.v
+	tests/xcheck/run_xcheck.sh netlist $(BUILD)/1_synth.v
+
+scan-check: $(BUILD)/5_place.odb
+	tests/scan/run_scan.sh $(BUILD)/5_place.odb $(BUILD)/reports/5_scan_chains.txt
+
+scan-check-ci: $(BUILD)/ci_placed.odb
+	tests/scan/run_scan.sh $(BUILD)/ci_placed.odb $(BUILD)/reports/5_scan_chains.txt

@@ -139,8 +139,16 @@ foreach index $ports chain $chains {
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
     [$gate findITerm Y] connect $gated
+    set constant [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $gated
+
+    # The RTL ties scan_out low through a buffer. Remove that buffer and its
+    # net, because write_verilog would otherwise put two drivers on the port.
+    if {$constant ne "NULL" && [llength [$constant getBTerms]] == 0 && [llength [$constant getITerms]] == 1} {
+        odb::dbInst_destroy [[lindex [$constant getITerms] 0] getInst]
+        odb::dbNet_destroy $constant
+    }
     set location [[lindex $order end] getLocation]
     $gate setLocation [lindex $location 0] [lindex $location 1]
     $gate setPlacementStatus PLACED

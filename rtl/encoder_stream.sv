@@ -56,11 +56,24 @@ module encoder_stream (
             if (push_valid && count_after_pop == 2'(index)) begin
                 beat_data[index]     <= push_data;
                 beat_codeword[index] <= push_codeword;
-                beat_last[index]     <= push_last;
             end else if (pop && index < 2) begin
                 beat_data[index]     <= beat_data[index + 1];
                 beat_codeword[index] <= beat_codeword[index + 1];
-                beat_last[index]     <= beat_last[index + 1];
+            end
+        end
+    end
+
+    // Last-beat flags are reset, because prg_tlast is a control output
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            beat_last <= '{default: 1'b0};
+        end else begin
+            for (int index = 0; index < 3; index++) begin
+                if (push_valid && count_after_pop == 2'(index)) begin
+                    beat_last[index] <= push_last;
+                end else if (pop && index < 2) begin
+                    beat_last[index] <= beat_last[index + 1];
+                end
             end
         end
     end

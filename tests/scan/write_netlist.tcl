@@ -1,0 +1,7 @@
+# ------------------------------------------------------------------------------
+# write_netlist.tcl
+# Verilog netlist of a placed database
+# ------------------------------------------------------------------------------
+
+read_db $::env(SCAN_DB)
+write_verilog $::env(SCAN_NETLIST)
