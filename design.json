@@ -87,7 +87,17 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=failures",
+      "+test=malformed",
+      "+test=reset_traffic",
+      "+test=reset_sweep",
+      "+test=interface",
+      "+test=reset_sweep +seed=2",
+      "+test=interface +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ldpc_code.py",
