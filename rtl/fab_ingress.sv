@@ -49,12 +49,11 @@ module fab_ingress (
     // ========================================================================
 
     // ------------------------------------------------------------------------
-    // Request credit
+    // Request credit and owed tags
     // ------------------------------------------------------------------------
 
-    // Counted at the port so that the registered ready can refuse the next
-    // header. Any beat is refused while eight are owed, because a beat with
-    // the first-beat flag can arrive at any time.
+    // Any beat is refused while eight are owed, because a beat with the
+    // first-beat flag can arrive at any time and the ready is registered.
     logic       header_accepted;
     logic       retire_seen;
     logic [3:0] owed_count;
@@ -69,6 +68,25 @@ module fab_ingress (
             owed_count <= '0;
         end else begin
             owed_count <= owed_count_next;
+        end
+    end
+
+    // Owed tags are posted from the port rather than from the parser. A
+    // header held behind a full stream FIFO must still reach the owed list
+    // before its LLR page, which may start 20 ns after the port took it.
+    logic        owed_write;
+    logic        owed_write_ready;
+    logic [15:0] owed_write_tag;
+
+    always_ff @(posedge clk_fab) begin
+        if (reset_fab) begin
+            owed_write <= 1'b0;
+        end else begin
+            owed_write <= header_accepted;
+        end
+
+        if (header_accepted) begin
+            owed_write_tag <= fab_in_tdata[31:16];
         end
     end
 
@@ -109,9 +127,6 @@ module fab_ingress (
     logic [5:0]   parsed_line;
     logic         parsed_half;
     logic [255:0] parsed_payload;
-    logic         owed_write;
-    logic         owed_write_ready;
-    logic [15:0]  owed_write_tag;
 
     fab_parser u_parser (
         .clk           (clk_fab),
@@ -129,10 +144,7 @@ module fab_ingress (
         .entry_bad     (parsed_bad),
         .entry_line    (parsed_line),
         .entry_half    (parsed_half),
-        .entry_payload (parsed_payload),
-        .owed_write    (owed_write),
-        .owed_ready    (owed_write_ready),
-        .owed_tag      (owed_write_tag)
+        .entry_payload (parsed_payload)
     );
 
     // ========================================================================
@@ -164,7 +176,7 @@ module fab_ingress (
         .read_data   (stream_data)
     );
 
-    // Eight entries never fill, because no more than eight are owed
+    // Eight entries never fill, because the credit holds eight or fewer owed
     async_fifo #(
         .WIDTH      (16),
         .DEPTH_LOG2 (3)
@@ -364,6 +376,7 @@ module fab_ingress (
     always @(posedge clk_fab) begin
         if (!reset_fab) begin
             assert (owed_count <= 4'(OWED_LIMIT));
+            assert (!owed_write || owed_write_ready);
         end
     end
 

@@ -23,12 +23,7 @@ module fab_parser (
     output logic         entry_bad,
     output logic [5:0]   entry_line,
     output logic         entry_half,
-    output logic [255:0] entry_payload,
-
-    // Owed tags
-    output logic         owed_write,
-    input  logic         owed_ready,
-    output logic [15:0]  owed_tag
+    output logic [255:0] entry_payload
 );
 
     localparam logic [7:0] TYPE_MERGE         = 8'h01;
@@ -92,8 +87,6 @@ module fab_parser (
         entry_line    = line;
         entry_half    = half;
         entry_payload = beat_data;
-        owed_write    = 1'b0;
-        owed_tag      = beat_tag;
 
         if (beat_valid && in_request) begin
             entry_valid = 1'b1;
@@ -111,11 +104,10 @@ module fab_parser (
             entry_end     = beat_last || beat_mask == '0;
             entry_bad     = beat_last != (beat_mask == '0);
             entry_payload = {170'd0, offset, cap, beat_mask, beat_tag};
-            owed_write    = owed_ready && entry_ready;
         end
     end
 
-    assign entry_taken = entry_valid && entry_ready && (owed_ready || !entry_header);
+    assign entry_taken = entry_valid && entry_ready;
 
     always_comb begin
         if (!beat_valid) begin

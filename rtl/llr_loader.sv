@@ -77,6 +77,7 @@ module llr_loader (
     // that has ended.
     logic                  llr_seen_ready;
     logic                  flush;
+    logic                  write_reset;
     logic                  fifo_valid;
     logic                  fifo_ready;
     logic [BEAT_WIDTH-1:0] fifo_data;
@@ -97,12 +98,19 @@ module llr_loader (
         end
     end
 
+    // The write pointer takes the LLR reset one cycle late. The core then
+    // stops reading at least a clk_llr cycle before the pointer jumps, even
+    // when its synchronizer misses the first sample of the closing.
+    always_ff @(posedge clk_llr) begin
+        write_reset <= reset_llr;
+    end
+
     async_fifo #(
         .WIDTH      (BEAT_WIDTH),
         .DEPTH_LOG2 (3)
     ) u_beats (
         .write_clk   (clk_llr),
-        .write_reset (reset_llr),
+        .write_reset (write_reset),
         .write_valid (buffered_valid),
         .write_ready (buffered_ready),
         .write_data  (buffered_data),
@@ -147,9 +155,10 @@ module llr_loader (
     // Framing state
     // ------------------------------------------------------------------------
 
-    typedef enum logic [1:0] {
+    typedef enum logic [2:0] {
         HUNT,
         QUERY,
+        RESUME,
         LOAD,
         FINISH
     } state_t;
@@ -198,7 +207,7 @@ module llr_loader (
     // Judged afresh, it would start the same page again.
     always_comb begin
         head_done = 1'b0;
-        if (state == HUNT && head_valid) begin
+        if ((state == HUNT || state == RESUME) && head_valid) begin
             head_done = !(head_first && head_codeword == '0);
         end else if (state == QUERY && page_reply_valid && !page_reply_load && !query_void) begin
             head_done = head_valid;
@@ -210,6 +219,10 @@ module llr_loader (
         end
     end
 
+    // A flush during a query drops the page start, but the tracker still
+    // answers and may already have given the page an entry. The loader keeps
+    // that entry in RESUME and loads the page when it is sent again from
+    // codeword 0, so the request ends as if it had stayed owed.
     always_ff @(posedge clk_core) begin
         if (reset_core) begin
             state          <= HUNT;
@@ -242,13 +255,26 @@ module llr_loader (
                         codeword   <= '0;
                         beat       <= '0;
                         if (query_void || flush) begin
-                            state        <= FINISH;
-                            finish_abort <= 1'b1;
+                            state <= RESUME;
                         end else begin
                             state <= LOAD;
                         end
                     end else if (page_reply_valid) begin
                         state <= HUNT;
+                    end
+                end
+
+                RESUME: begin
+                    if (entry_abort[page_entry]) begin
+                        state        <= FINISH;
+                        finish_abort <= 1'b0;
+                    end else if (head_valid && head_first && head_codeword == '0 && !flush) begin
+                        if (head_tag == page_tag) begin
+                            state <= LOAD;
+                        end else begin
+                            state        <= FINISH;
+                            finish_abort <= 1'b1;
+                        end
                     end
                 end
 
