@@ -17,17 +17,10 @@ module reset_control #(
     output logic                  port_open
 );
 
-    localparam int COUNT_LIMIT = (ASSERT_DELAY > HOLD_CYCLES) ? ASSERT_DELAY : HOLD_CYCLES;
-    localparam int COUNT_WIDTH = $clog2(COUNT_LIMIT + 1);
+    localparam int DEPTH = ASSERT_DELAY + HOLD_CYCLES;
 
-    typedef enum logic [1:0] {
-        RUNNING,
-        CLOSING,
-        HOLDING
-    } state_t;
-
-    state_t                  state;
-    logic [COUNT_WIDTH-1:0]  count;
+    logic [DEPTH-1:0]        sequence_stages;
+    logic                    in_sequence;
     logic [PIN_COUNT-1:0]    pins_seen_n;
     logic [PEER_COUNT-1:0]   peers_seen;
     logic [PEER_COUNT-1:0]   peers_cycled;
@@ -59,37 +52,25 @@ module reset_control #(
     // Sequence
     // ------------------------------------------------------------------------
 
-    // An unknown state after power-up falls into the running branch, so the
-    // first pin seen low starts a clean sequence.
+    // The sequence is a shift register of the seen pin, so it needs no reset
+    // of its own: a pin held low fills it with known ones at power-up, and a
+    // short pulse still travels the whole length and gives a full reset.
     always_ff @(posedge clk) begin
-        if (state == HOLDING) begin
-            if (count >= COUNT_WIDTH'(HOLD_CYCLES) && !pin_low) begin
-                state <= RUNNING;
-                reset <= 1'b0;
-                ready <= 1'b1;
-            end else if (count < COUNT_WIDTH'(HOLD_CYCLES)) begin
-                count <= count + 1'b1;
-            end
-        end else if (state == CLOSING) begin
-            if (count == COUNT_WIDTH'(ASSERT_DELAY - 1)) begin
-                state <= HOLDING;
-                reset <= 1'b1;
-                count <= COUNT_WIDTH'(1);
-            end else begin
-                count <= count + 1'b1;
-            end
-        end else if (pin_low) begin
-            state <= CLOSING;
-            ready <= 1'b0;
-            count <= COUNT_WIDTH'(1);
-        end
+        sequence_stages <= {sequence_stages[DEPTH-2:0], pin_low};
+    end
+
+    assign in_sequence = |sequence_stages;
+
+    always_ff @(posedge clk) begin
+        reset <= |sequence_stages[DEPTH-2:ASSERT_DELAY-2];
+        ready <= !pin_low && !in_sequence;
     end
 
     // A peer is trusted again only after it has been seen out of service
     // during this sequence. A stale high from before the peer noticed the
     // reset could otherwise open the port early.
     always_ff @(posedge clk) begin
-        if (state == CLOSING || state == HOLDING) begin
+        if (in_sequence) begin
             peers_cycled <= peers_cycled | ~peers_seen;
         end else if (pin_low) begin
             peers_cycled <= '0;
