@@ -122,7 +122,8 @@ malformed request are dropped up to its ``fab_in_tlast`` or to the next beat
 with ``fab_in_tuser`` set, whichever comes first.
 
 A malformed request is still owed its LLR page. It completes with status
-``MALFORMED``, its LLR page is drained, and no data of it is programmed.
+``MALFORMED`` when its packet ends, its LLR page is drained, and no data of
+it is programmed.
 
 4.3 Request credit
 ------------------
@@ -286,8 +287,12 @@ The NAND read path must follow these resets as follows. After ``rst_core_n``
 or ``rst_fab_n`` it must not start any page of a request accepted before the
 reset (the rest of a page already started may still arrive, and is dropped).
 After ``rst_llr_n`` alone it must send again, from codeword 0, every page
-that it had not delivered in full, because beats held in the LLR FIFO are
-lost.
+of which any beat was accepted less than 100 ns before the pin fell, because
+beats held in the LLR FIFO are lost. A page whose start was waiting for the
+merge tracker's answer when the reset came stays with its request, and loads
+when it is sent again. The fabric must not send again a request that ended
+with ``LLR_ABORT`` before the NAND path has sent its page again. The fabric
+sender is taken to share ``rst_fab_n``.
 
 9.2 Handshakes
 --------------

@@ -455,6 +455,48 @@ unloaded and its packet has ended good. The owed list holds eight tags in
 request order, each marked waiting, in an entry, or malformed, and is
 answered as the Interface, section 6.1, states.
 
+The tracker takes a header only once its owed tag has arrived, and binds it
+to the oldest owed tag that has no header yet. A request judged lost before
+its header reaches the tracker is counted, and its header then takes an
+entry that fails with ``NO_LLR`` at once. A query is answered one step every
+two cycles (compare, then decide), and an entry counts as loading from the
+cycle of the decision, so it cannot be freed before the loader sees the
+reply. A region is released to the oldest allocated entry that has not
+failed and still needs it. A region taken from a failed entry stays held
+until no slot of that entry can still write it. ``region_done`` is given in
+the cycle in which the encoder's last read of the region is taken.
+
+6.9 Protocol models
+-------------------
+
+The ordering and ownership rules were model-checked in Murphi before the
+tracker was written (``make model``, package ``rumur``). The message model
+covers requests, owed tags, LLR pages (lost, broken off, or with an unknown
+tag), program streams and completions, with two entries, two dirty buffers,
+two staging buffers, two slots, two regions and an owed list of three, and
+resets of either kind at any point. The pipeline model steps the tracker one
+cycle at a time with its query and release stages, and the single-port
+merged-page macro. Both check ownership, data, order and deadlock. Their
+results are listed in the next table.
+
+======================  ============  ===========  ======
+Model                   States        Rules fired  Time
+======================  ============  ===========  ======
+``rmw_messages.m``      14,126,512    65,803,188   251 s
+``tracker_pipeline.m``  2,843,788     8,987,532    32 s
+======================  ============  ===========  ======
+
+The models found seven faults, each now ruled out by the rules above or by
+the Interface: a header bound to the wrong request after a lost page, a page
+drained before its owed tag arrived, a stale page after a reset, staging
+buffers taken out of turn after broken pages (the loader now turns only at
+the end of a codeword), a page loaded into an entry freed in the same cycle,
+a region released to an entry failing in the same cycle, and a region reused
+before its last read was taken. The models leave out data values,
+configuration, crossing delays other than the owed tags, and more than one
+reset of each kind in a run. ``model/murphi/README.rst`` gives each case step
+by step.
+
 7 Clocks, resets and test
 =========================
 
@@ -505,7 +547,9 @@ LLR        all three                    2 cycles                 12.5 ns or less
 =========  ===========================  =======================  ==========================
 
 A pin is seen within three cycles (two synchronizer stages and one of
-sampling). The last port that a pin closes is ``llr_tready``, within 10 ns
+sampling). The sequence is a shift register of the seen pin, so it needs no
+reset of its own and is defined at power-up once a pin has been low. The
+write side of the LLR FIFO takes the LLR reset one clk_llr cycle late. The last port that a pin closes is ``llr_tready``, within 10 ns
 (four cycles of clk_llr), so every port is closed before any internal reset.
 ``rst_llr_n`` also flushes the core side of the LLR FIFO. The core stops
 reading that FIFO as soon as it sees the LLR port closing, which is at least
