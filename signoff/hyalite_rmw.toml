@@ -61,3 +61,4 @@ name      = ["fab_in_*", "cpl_*", "llr_*", "prg_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
