@@ -26,8 +26,9 @@ step() {
     fi
 }
 
-# Model
+# Model and four-state simulation
 step model_selftest python3 model/selftest.py
+step xcheck make xcheck
 
 # Function
 step signoff_function signoff run signoff/hyalite_rmw.toml --only lock,design,bench,mutants
@@ -36,6 +37,7 @@ step signoff_function signoff run signoff/hyalite_rmw.toml --only lock,design,be
 step flow_place make ci-flow NUM_THREADS="$threads"
 step signoff_early signoff run signoff/hyalite_rmw.toml --early build/hyalite_rmw/ci_placed.odb
 step floorplan_check make check-floorplan
+step scan_check make scan-check-ci
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
