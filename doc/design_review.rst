@@ -34,7 +34,7 @@ next table.
        released to its page and holds its decisions until then. The encoder
        starts a page only when all four codewords are unloaded and the dirty
        lines have arrived.
-     - Bench run ``mixed`` (5 then 1, and 3, 4, 3, 4, with 20,000-cycle
+     - Bench run ``stalls`` (5 then 1, and 3, 4, 3, 4, with 20,000-cycle
        ``prg_tready`` stalls); tracker assertion on unload regions.
    * - 2
      - With minima of layer ``l`` in macro ``(l+1) mod 3``, layer 7's window
@@ -60,7 +60,7 @@ next table.
      - Every accepted request is owed one page. The tag travels on
        ``llr_tuser``, pages are matched by tag, and a page for no owed
        request is drained.
-     - Bench runs ``resets`` and ``malformed``.
+     - Bench runs ``reset_traffic`` and ``malformed``.
    * - 5
      - At cap 15 both slots hold codewords of one page. Slot A fails and
        completes, and slot B fails 136 cycles later and completes the same
@@ -90,7 +90,7 @@ next table.
      - minor
      - Replaced by the fix of section 2, case 4: ports close from a flop
        and the logic behind is reset only after every port has closed.
-     - Bench run ``resets`` (handshakes checked after each pin falls).
+     - Bench runs ``reset_traffic`` and ``reset_sweep`` (handshakes checked after each pin falls).
    * - 9
      - Striped at 96 bits a word without a write mask, a codeword takes 136
        words of each staging macro, and two do not fit.
@@ -145,7 +145,7 @@ outcome of each is listed in the next table.
        ``fab_in_tuser`` marks the first beat of a packet, and the parser
        drops beats up to it after a reset. The fabric must not reuse a tag
        for another flash page before its earlier LLR pages are delivered.
-     - Bench run ``resets`` (core reset at each codeword of a page while
+     - Bench run ``reset_traffic`` (core reset at each codeword of a page while
        LLRs keep coming, fabric reset mid-packet).
    * - 3
      - A's LLR page is lost, B's arrives and converges in both slots, but the
@@ -164,7 +164,7 @@ outcome of each is listed in the next table.
        affects, the port closes from a flop, and the logic behind is reset
        only after the ports have closed. The minimum reset length covers
        the delay.
-     - Bench run ``resets``; crossings check in sign-off.
+     - Bench run ``reset_sweep``; crossings check in sign-off (not run yet).
 
 3 Review of the changed architecture
 ====================================
@@ -214,34 +214,34 @@ The faults that were shown are listed in the next table.
      - serious
      - The NAND path must not start a page of a request accepted before the
        reset (Interface, section 9.1).
-     - Bench run ``resets`` follows the rule; integration note.
+     - Bench run ``reset_traffic`` follows the rule; integration note.
    * - 5
      - ``rst_llr_n`` flushes beats of the next page held in the LLR FIFO, so
        that page's request gets ``NO_LLR`` or hangs.
      - serious
      - After ``rst_llr_n`` the NAND path sends again, from codeword 0, every
        page it had not delivered in full.
-     - Bench run ``resets`` (LLR reset across a page boundary).
+     - Bench run ``reset_traffic`` (LLR reset mid-page).
    * - 6
      - During an LLR flush the write pointer jumps at the same edge as the
        reset flag, so the core can read one stale beat.
      - serious
      - The core stops reading on the LLR port closing, at least one clk_llr
        cycle before the pointers are reset.
-     - Bench run ``resets``; crossings check.
+     - Bench run ``reset_sweep``; crossings check (not run yet).
    * - 7
      - If the first synchronizer stage misses the falling pin, a port closes
        on the fourth edge and the internal resets come later than stated.
      - minor
      - Bounds stated as four cycles, 15 ns and 16.25 ns. The order of
        closing before reset holds.
-     - Bench run ``resets`` (handshakes after each pin falls).
+     - Bench run ``reset_sweep`` (handshakes after each pin falls).
    * - 8
      - Closing ``prg_tvalid`` or ``cpl_tvalid`` while ``tready`` is low
        withdraws a beat, which the stream rules forbid.
      - minor
      - The reset exception is stated in the Interface, section 1.
-     - Bench run ``resets``.
+     - Bench run ``reset_traffic``.
    * - 9
      - Framing after an unknown packet or a configuration beat without its
        last beat was not defined.

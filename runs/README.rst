@@ -1,0 +1,65 @@
+.. ------------------------------------------------------------------------------
+.. README.rst
+.. Table of flow runs
+.. ------------------------------------------------------------------------------
+
+=====================
+Hyalite-RMW Runs
+=====================
+
+1 Runs
+======
+
+Each run of the flow that decided something is listed in the next table.
+Slack is at the slow corner (SS) with 5% OCV, 10% on the macros and the
+clock uncertainties of the limits. Clocks are ideal before the clock tree.
+A dash marks a figure that the stage does not give.
+
+=======================  ==============  ===========  ==============  ====  ========  ========  ===  ==============================
+Run                      Commit          Stage        WNS clk_core    TNS   Hold WNS  Overflow  DRC  Standard-cell area
+=======================  ==============  ===========  ==============  ====  ========  ========  ===  ==============================
+placement_first_netlist  before 7d99917  placement    +32.8 ps        0     .         .         .    34,533 um2 (design area, 53%)
+placement_units          3ccb287         placement    +10.2 ps        0     .         .         .    33,611 um2 (design area, 53%)
+placement_head           eb243ab         placement    +1.0 ps         0     .         .         .    33,594 um2 (design area, 53%)
+=======================  ==============  ===========  ==============  ====  ========  ========  ===  ==============================
+
+The records of the runs are ``floorplan_first_netlist.rst``,
+``placement_first_netlist.rst`` and, for the last run, section 2 below. The run
+``placement_units`` placed the RTL before the I/O fixes of commit b7a404c.
+
+2 Placement at the landed RTL
+=============================
+
+The run ``placement_head`` placed the netlist of commit eb243ab (84,499
+cells after synthesis, 15,869 flops, 11,659 inverters and 6,048 buffers) in
+a clean clone with ``make place NUM_THREADS=8``. The core is 274.752 x
+228.960 um at 53.06%, because the flow sizes the outline from the netlist
+until RTL freeze. Every clock met setup, as the next table shows.
+
+=============  ============  ======
+Clock          WNS           TNS
+=============  ============  ======
+``clk_core``   +1.0 ps       0
+``clk_fab``    +143.8 ps     0
+``clk_llr``    +1,144.2 ps   0
+``clk_scan``   +1,352.7 ps   0
+=============  ============  ======
+
+The worst clk_core path now starts at ``prg_tready``, which arrives 400 ps
+into the cycle and fans out through the program stream's pop logic to all
+128 ``prg_tdata`` flops.
+
+.. code-block:: text
+
+    400.0  400.0 v input external delay
+     30.3  440.1 v wire7023/Y (BUFx12f_ASAP7_75t_R)
+     ...
+     51.1  891.9 ^ place7697/Y (BUFx10_ASAP7_75t_L)
+     31.9  944.6 v _129633_/Y (AO21x1_ASAP7_75t_L)
+    945.9          data required time
+
+Registering ``prg_tready`` behind a small skid buffer in the encoder would
+take this path off the port. The next paths are the Q macro read into the
+phase 2 add of the decoder, which ``placement_first_netlist.rst`` records.
+The picture of this run is ``placement_head.png``. The clock tree and
+routing have not been run on this database.

@@ -8,34 +8,37 @@ decoder (64 lanes, two codewords interleaved), merges clean and dirty lines,
 re-encodes the page and streams it to the channel sequencer. It holds 23 SRAM
 macros and is placed four times in the controller.
 
-![Placed block](runs/placement_first_netlist.png)
+![Placed block](runs/placement_head.png)
 
-The picture is the timing-driven placement of the first full netlist (macros
-grey with their pin edge in red, flops green, other cells blue).
+The picture is the timing-driven placement of commit eb243ab (macros grey
+with their pin edge in red, flops green, other cells blue).
 
 ## Status
 
 The block is **not signed off**. The RTL, the testbench, the constraints and
 the flow through placement are complete at full size. Clock tree, routing,
 GDS and the full sign-off run are open. The figures below come from commit
-FIGURES_COMMIT unless a row says otherwise.
+eb243ab (run `placement_head` in `runs/README.rst`, and `signoff run --only
+lock,design,bench,mutants` and `--only coverage` on the same RTL) unless a row
+says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Page time at three iterations | 7,600 cycles or fewer | 7,488 cycles (W = 72, T = 288) | `signoff --only bench`, `bench_page_cycles` |
-| Setup, clk_core, SS, 5% OCV | 0 ps or better | +10.2 ps, ideal clocks | `make place`, `reports/5_place_timing.txt` |
-| Setup, clk_fab / clk_llr / clk_scan | 0 ps or better | +113 / +1,186 / +1,372 ps, ideal clocks | same |
-| Starting utilization | 53% | 53.05% | `reports/2_floorplan.txt` |
+| Setup, clk_core, SS, 5% OCV | 0 ps or better | +1.0 ps, ideal clocks, after placement | `make place`, `reports/5_place_timing.txt` |
+| Setup, clk_fab / clk_llr / clk_scan | 0 ps or better | +144 / +1,144 / +1,353 ps, ideal clocks | same |
+| Starting utilization | 53% | 53.06% | `reports/2_floorplan.txt` |
 | Aspect ratio | 1.2:1, wider than tall | 274.752 x 228.960 um (1.20) | same |
-| Cells | about 52,000 (estimate) | 84,239 after synthesis | `reports/synth_stat.txt` |
+| Cells | about 52,000 (estimate) | 84,499 after synthesis | `reports/synth_stat.txt` |
 | Scan chains | 16, one domain each | 16 (13 core, 2 fabric, 1 LLR) | `reports/5_scan_chains.txt` |
 | RTL line and branch coverage | 90% | passed | `signoff --only coverage` |
-| Mutants | 85% and 70% | not judged, see below | |
-| Clock insertion, skew, offsets, hold share, SLVT share | see specification | not built yet | |
+| Mutants | 85% and 70% | not judged: the tool's netlist fails the workload with no mutant on | `signoff/pending` |
+| Clock insertion, skew, offsets, hold share, SLVT share | see specification | not met on the first clock tree trials (clk_core insertion 745 ps against 350) | `scripts/targets`, on a scratch tree |
+| Four-state check, scan shift through 16 chains | no unknown control output, every chain | pass | `make xcheck`, `make scan-check-ci` |
 | Setup and hold after routing, IR drop, DRC, LVS | see limits | not run | |
 
-The cell count is 62% above the plan's estimate. About 15,800 of the cells
-are flops and 11,400 are the inverters that ASAP7's QN-only flops need; the
+The cell count is 62% above the plan's estimate. About 15,900 of the cells
+are flops and 11,700 are the inverters that ASAP7's QN-only flops need; the
 design was neither padded nor cut. Only the 64-lane decoder exists, so no
 32-lane count was made.
 
@@ -44,9 +47,16 @@ design was neither padded nor cut. Only the 64-lane decoder exists, so no
 The list of misses stands in `signoff/pending`. The main ones are:
 
 - Clock tree, routing, GDS and the full sign-off run in both modes.
-- Mutants: MUTANTS_STATUS
-- The project's own target scripts (insertion, skew, offset table, hold
-  share, SLVT share) are written but have not run on a clock tree.
+- Mutants: with no mutant on, the sign-off tool's own netlist of the RTL
+  fails the workload, while Yosys's netlist from the same read script
+  passes it. The row in `signoff/pending` starts with `tool:`, and the
+  testbench's `+inject_error` run stands in.
+- Clock tree: the first trials missed the insertion cap on clk_core and the
+  program-port window. `flow/cts.tcl` and the later stage scripts are work in
+  progress.
+- The setup margin on clk_core is 1 ps at placement, on a path from
+  `prg_tready` into the program stream's data flops.
+- RTL freeze has not been declared, so the outline still follows the netlist.
 
 ## Building and testing
 
@@ -61,6 +71,7 @@ signoff/hyalite_rmw.toml` is signed off. Python 3 needs numpy.
 | `make ci` | the test command: model self-test, sign-off function checks, flow to global placement, early sign-off, floorplan check |
 | `make synth floorplan pdn scan place` | the flow stages, each with its own database in `build/hyalite_rmw/` |
 | `make xcheck` | four-state simulation of the RTL (Icarus) |
+| `make targets TARGET_DB=...` | the project's own clock, hold-share, SLVT and outline targets |
 | `make scan-check` | scan shift simulation through every chain of the placed netlist |
 | `make model` | the Murphi protocol models (outside CI, package `rumur`) |
 
