@@ -14,12 +14,14 @@ export BUILD_DIR   := $(BUILD)
 export NUM_THREADS
 export TMPDIR      ?= /tmp
 
+PYTHON_EXE ?= python3
+
 OPENROAD := openroad -no_init -exit
 
 # An object that matched nothing in the constraints is an error.
 UNMATCHED := STA-[0-9]+\] .*(not found|no valid objects)
 
-.PHONY: all ci ci-flow synth floorplan pdn scan place check-floorplan clean FORCE
+.PHONY: all ci ci-flow synth floorplan pdn scan place cts grt route final gds check-floorplan clean FORCE
 
 all: place
 
@@ -43,6 +45,11 @@ $(BUILD)/floorplan.inputs: flow/floorplan.tcl $(FLOW_COMMON) $(BUILD)/1_synth.v
 $(BUILD)/pdn.inputs:       flow/pdn.tcl $(FLOW_COMMON) $(BUILD)/2_floorplan.odb
 $(BUILD)/scan.inputs:      flow/scan_swap.tcl $(FLOW_COMMON) $(BUILD)/3_pdn.odb
 $(BUILD)/place.inputs:     flow/place.tcl flow/scan_trace.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/4_scan.odb
+$(BUILD)/cts.inputs:       flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/5_place.odb
+$(BUILD)/grt.inputs:       flow/grt.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/4_1_cts.odb
+$(BUILD)/route.inputs:     flow/route.tcl $(FLOW_COMMON) $(BUILD)/5_1_grt.odb
+$(BUILD)/final.inputs:     flow/finish.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/5_2_route.odb
+$(BUILD)/gds.inputs:       flow/gds.py $(BUILD)/6_final.def
 $(BUILD)/check.inputs:     flow/check_floorplan.tcl flow/scan_trace.tcl $(FLOW_COMMON) $(BUILD)/ci_placed.odb
 
 # ------------------------------------------------------------------------------
@@ -54,6 +61,11 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
 scan:      $(BUILD)/4_scan.odb
 place:     $(BUILD)/5_place.odb
+cts:       $(BUILD)/4_1_cts.odb
+grt:       $(BUILD)/5_1_grt.odb
+route:     $(BUILD)/5_2_route.odb
+final:     $(BUILD)/6_final.odb
+gds:       $(BUILD)/6_final.gds
 
 $(BUILD)/1_synth.v: $(BUILD)/synth.inputs
 	RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 \
@@ -82,6 +94,33 @@ $(BUILD)/5_place.odb: $(BUILD)/place.inputs
 	PLACE_REPAIR=1 $(OPENROAD) flow/place.tcl > $(LOGS)/5_place.log 2>&1 \
 	    || (tail -20 $(LOGS)/5_place.log; exit 1)
 	@! grep -E "$(UNMATCHED)" $(LOGS)/5_place.log
+
+$(BUILD)/4_1_cts.odb: $(BUILD)/cts.inputs
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/4_1_cts.log 2>&1 \
+	    || (tail -20 $(LOGS)/4_1_cts.log; exit 1)
+	@cat $(BUILD)/reports/4_cts_timing.txt
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/grt.inputs
+	$(OPENROAD) flow/grt.tcl > $(LOGS)/5_1_grt.log 2>&1 \
+	    || (tail -20 $(LOGS)/5_1_grt.log; exit 1)
+	@cat $(BUILD)/reports/5_1_grt_timing.txt
+
+$(BUILD)/5_2_route.odb: $(BUILD)/route.inputs
+	$(OPENROAD) flow/route.tcl > $(LOGS)/5_2_route.log 2>&1 \
+	    || (tail -20 $(LOGS)/5_2_route.log; exit 1)
+
+# The DEF and the netlist come with the final database.
+$(BUILD)/6_final.odb: $(BUILD)/final.inputs
+	$(OPENROAD) flow/finish.tcl > $(LOGS)/6_final.log 2>&1 \
+	    || (tail -20 $(LOGS)/6_final.log; exit 1)
+	@cat $(BUILD)/reports/6_final_timing.txt
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+
+$(BUILD)/6_final.gds: $(BUILD)/gds.inputs
+	$(PYTHON_EXE) flow/gds.py > $(LOGS)/6_gds.log 2>&1 \
+	    || (tail -20 $(LOGS)/6_gds.log; exit 1)
+	@tail -1 $(LOGS)/6_gds.log
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -133,3 +172,15 @@ scan-check: $(BUILD)/5_place.odb
 
 scan-check-ci: $(BUILD)/ci_placed.odb
 	tests/scan/run_scan.sh $(BUILD)/ci_placed.odb $(BUILD)/reports/5_scan_chains.txt
+
+# ------------------------------------------------------------------------------
+# Targets that sign-off does not judge
+# ------------------------------------------------------------------------------
+
+TARGET_DB   ?= $(BUILD)/6_final.odb
+TARGET_SPEF ?= $(wildcard $(BUILD)/6_final.spef)
+
+.PHONY: targets
+targets:
+	python3 scripts/targets/targets.py --db $(TARGET_DB) --floorplan $(BUILD)/2_floorplan.odb \
+	    $(if $(TARGET_SPEF),--spef $(TARGET_SPEF)) --threads $(NUM_THREADS) --out $(BUILD)/reports/targets

@@ -21,10 +21,18 @@ Run                      Commit          Stage        WNS clk_core    TNS   Hold
 placement_first_netlist  before 7d99917  placement    +32.8 ps        0     .         .         .    34,533 um2 (design area, 53%)
 placement_units          3ccb287         placement    +10.2 ps        0     .         .         .    33,611 um2 (design area, 53%)
 placement_head           eb243ab         placement    +1.0 ps         0     .         .         .    33,594 um2 (design area, 53%)
+clock_tree_first         3ccb287         clock tree   +0.5 ps         0     -191.7    .         .    12,983 um2 (cells)
+global_route_first       3ccb287         global rt.   -341.1 ps       -79   -221.7    135       .    12,983 um2 (cells)
 =======================  ==============  ===========  ==============  ====  ========  ========  ===  ==============================
 
-The records of the runs are ``floorplan_first_netlist.rst``,
-``placement_first_netlist.rst`` and, for the last run, section 2 below. The run
+TNS is in ns for the global-route run. The clock-tree and global-route runs
+start from the ``placement_units`` database. Hold WNS is the worst over the
+clocks at FF (clk_scan); clk_core alone is -121.4 ps after the tree. The
+global-route run stopped during repair, so its figures are before repair and
+no database was written. The records of the runs are
+``floorplan_first_netlist.rst``, ``placement_first_netlist.rst``,
+``clock_tree_first.rst``, ``global_route_first.rst`` and, for
+``placement_head``, section 2 below. The run
 ``placement_units`` placed the RTL before the I/O fixes of commit b7a404c.
 
 2 Placement at the landed RTL

@@ -1,0 +1,81 @@
+# ------------------------------------------------------------------------------
+# finish.tcl
+# Fill, final database, netlist and extracted timing
+# ------------------------------------------------------------------------------
+
+source flow/platform.tcl
+
+read_db $build_dir/5_2_route.odb
+
+define_corners slow fast
+foreach lib $liberty_files {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+}
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Outputs
+# ------------------------------------------------------------------------------
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} \
+    $build_dir/6_final.v
+
+# ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+
+# The kit has one set of extraction rules, read at both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+read_spef -corner slow $build_dir/6_final.spef
+read_spef -corner fast $build_dir/6_final.spef
+
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+# Setup at SS and hold at FF, by clock
+set report [open $report_dir/6_final_timing.txt w]
+puts $report "clock      setup_wns   setup_tns    hold_wns    hold_tns  (ps)"
+foreach clock {clk_core clk_fab clk_llr clk_scan} {
+    set line [format "%-8s" $clock]
+    foreach side {max min} {
+        set paths [find_timing_paths -path_group $clock -path_delay $side \
+            -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+        set tns 0.0
+        foreach path $paths {
+            set tns [expr {$tns + [sta::time_sta_ui [$path slack]]}]
+        }
+        set worst [find_timing_paths -path_group $clock -path_delay $side -group_path_count 1]
+        set worst [expr {[llength $worst] ? [sta::time_sta_ui [[lindex $worst 0] slack]] : 0.0}]
+        append line [format " %11.1f %11.1f" $worst $tns]
+    }
+    puts $report $line
+}
+close $report
+
+report_checks -path_delay max -group_path_count 5 -fields {cap slew fanout} -digits 1 \
+    > $report_dir/6_final_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {cap slew fanout} -digits 1 \
+    > $report_dir/6_final_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $report_dir/6_final_electrical.txt
+report_design_area > $report_dir/6_final_area.txt

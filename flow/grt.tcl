@@ -1,0 +1,116 @@
+# ------------------------------------------------------------------------------
+# grt.tcl
+# Global route, repair on routed parasitics
+# ------------------------------------------------------------------------------
+
+source flow/platform.tcl
+
+read_db $build_dir/4_1_cts.odb
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+define_corners slow fast
+foreach lib $liberty_files {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+}
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+
+# The router takes clock nets from the constraints, and the port budgets
+# need the tree's arrivals, so the SDC is read on placement estimates first.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# M1 holds the cell pins and rails only. M8 and M9 are the supply mesh.
+set_routing_layers -signal M2-M7 -clock M4-M7
+# The platform's adjustment of 0.25 overflowed, and each extra pass took a
+# minute. Passes are capped so that the stage ends with its overflow report.
+set_global_routing_layer_adjustment M2-M7 0.15
+
+pin_access
+global_route -congestion_iterations 10 -allow_congestion -verbose \
+    -congestion_report_file $report_dir/5_1_grt_congestion.rpt
+
+estimate_parasitics -global_routing
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Repairs run outside incremental routing. Inside it, repair_design rerouted
+# each changed net at once and had not finished its first pass in 11 minutes.
+repair_design
+repair_timing -setup -repair_tns 100 -verbose
+# The buffer cap ends the command with RSZ-0060.
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 3 -verbose} message]} {
+    puts "hold repair stopped: $message"
+}
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_grt_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+check_placement -verbose
+check_antennas -report_file $report_dir/5_1_grt_antennas.txt
+
+write_db $build_dir/5_1_grt.odb
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+# Setup at SS and hold at FF, by clock
+set report [open $report_dir/5_1_grt_timing.txt w]
+puts $report "clock      setup_wns   setup_tns    hold_wns    hold_tns  (ps)"
+foreach clock {clk_core clk_fab clk_llr clk_scan} {
+    set line [format "%-8s" $clock]
+    foreach side {max min} {
+        set paths [find_timing_paths -path_group $clock -path_delay $side \
+            -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+        set tns 0.0
+        foreach path $paths {
+            set tns [expr {$tns + [sta::time_sta_ui [$path slack]]}]
+        }
+        set worst [find_timing_paths -path_group $clock -path_delay $side -group_path_count 1]
+        set worst [expr {[llength $worst] ? [sta::time_sta_ui [[lindex $worst 0] slack]] : 0.0}]
+        append line [format " %11.1f %11.1f" $worst $tns]
+    }
+    puts $report $line
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set hold_count 0
+set hold_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+        incr hold_count
+        set hold_area [expr {$hold_area + $area}]
+    }
+}
+puts $report ""
+puts $report [format "cell area      %10.1f um2" $cell_area]
+puts $report [format "hold buffers   %10d  %8.1f um2  %5.2f%%" $hold_count $hold_area [expr {100 * $hold_area / $cell_area}]]
+close $report
+
+report_checks -path_delay max -group_path_count 5 -fields {cap slew fanout} -digits 1 \
+    > $report_dir/5_1_grt_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {cap slew fanout} -digits 1 \
+    > $report_dir/5_1_grt_hold_paths.txt

@@ -33,7 +33,12 @@ says otherwise.
 | Scan chains | 16, one domain each | 16 (13 core, 2 fabric, 1 LLR) | `reports/5_scan_chains.txt` |
 | RTL line and branch coverage | 90% | passed | `signoff --only coverage` |
 | Mutants | 85% and 70% | not judged: the tool's netlist fails the workload with no mutant on | `signoff/pending` |
-| Clock insertion, skew, offsets, hold share, SLVT share | see specification | not met on the first clock tree trials (clk_core insertion 745 ps against 350) | `scripts/targets`, on a scratch tree |
+| clk_core insertion and skew | 350 ps, 80 ps | 581 ps, 132 ps (first tree, placement estimates) | run `clock_tree_first` |
+| clk_fab / clk_llr insertion and skew | 350 ps, 80 ps | 317 / 259 ps, 29 / 17 ps | same |
+| Program-port registers | 280 to 350 ps | 414 to 581 ps | same |
+| Hold at FF after the tree | 0 ps or better | -121 ps on clk_core, -192 ps on clk_scan | same |
+| Hold buffers at FF | under 10% of cell area | 2.5% (capped repair, hold not closed) | same |
+| SLVT share | 35% or less | 0.02% | same |
 | Four-state check, scan shift through 16 chains | no unknown control output, every chain | pass | `make xcheck`, `make scan-check-ci` |
 | Setup and hold after routing, IR drop, DRC, LVS | see limits | not run | |
 
@@ -51,9 +56,13 @@ The list of misses stands in `signoff/pending`. The main ones are:
   fails the workload, while Yosys's netlist from the same read script
   passes it. The row in `signoff/pending` starts with `tool:`, and the
   testbench's `+inject_error` run stands in.
-- Clock tree: the first trials missed the insertion cap on clk_core and the
-  program-port window. `flow/cts.tcl` and the later stage scripts are work in
-  progress.
+- Clock tree: the first tree (`runs/clock_tree_first.rst`) misses the
+  clk_core insertion cap, its skew, the program-port window, the macro offset
+  and hold. Global route overflowed by 135 in slot B's outer pin channel and
+  was stopped during repair (`runs/global_route_first.rst`). `flow/route.tcl`
+  and `flow/finish.tcl` have never run; `flow/gds.py` was tried only on the
+  placement DEF. Most hold misses are functional crossings that the shift-mode
+  clock tree makes real, which the constraints do not yet address.
 - The setup margin on clk_core is 1 ps at placement, on a path from
   `prg_tready` into the program stream's data flops.
 - RTL freeze has not been declared, so the outline still follows the netlist.
