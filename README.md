@@ -19,7 +19,7 @@ The block is **not signed off**. The RTL, the testbench, the constraints and
 the flow through placement are complete at full size. Clock tree, routing,
 GDS and the full sign-off run are open. The figures below come from commit
 eb243ab (run `placement_head` in `runs/README.rst`, and `signoff run --only
-lock,design,bench,mutants` and `--only coverage` on the same RTL) unless a row
+lock,design,bench,mutants` on the same RTL) unless a row
 says otherwise.
 
 | Target | Limit | Measured | Source |
@@ -31,9 +31,9 @@ says otherwise.
 | Aspect ratio | 1.2:1, wider than tall | 274.752 x 228.960 um (1.20) | same |
 | Cells | about 52,000 (estimate) | 84,499 after synthesis | `reports/synth_stat.txt` |
 | Scan chains | 16, one domain each | 16 (13 core, 2 fabric, 1 LLR) | `reports/5_scan_chains.txt` |
-| RTL line and branch coverage | 90% | passed | `signoff --only coverage` |
+| RTL line and branch coverage | 90% | passed on the RTL of commit 3ccb287 (not rerun since) | `signoff --only coverage` |
 | Mutants | 85% and 70% | not judged: the tool's netlist fails the workload with no mutant on | `signoff/pending` |
-| clk_core insertion and skew | 350 ps, 80 ps | 581 ps, 132 ps (first tree, placement estimates) | run `clock_tree_first` |
+| clk_core insertion and skew | 350 ps, 80 ps | 581 ps, 132 ps (first tree, placement estimates) | run `clock_tree_first` (placement of 3ccb287) |
 | clk_fab / clk_llr insertion and skew | 350 ps, 80 ps | 317 / 259 ps, 29 / 17 ps | same |
 | Program-port registers | 280 to 350 ps | 414 to 581 ps | same |
 | Hold at FF after the tree | 0 ps or better | -121 ps on clk_core, -192 ps on clk_scan | same |
