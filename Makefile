@@ -180,6 +180,23 @@ scan-check-ci: $(BUILD)/ci_placed.odb
 TARGET_DB   ?= $(BUILD)/6_final.odb
 TARGET_SPEF ?= $(wildcard $(BUILD)/6_final.spef)
 
+# ------------------------------------------------------------------------------
+# Sign-off: every stage from a clean checkout, the sign-off command, then the
+# project's own scripts. Each part runs even if an earlier one failed, and
+# the target fails if any did.
+# ------------------------------------------------------------------------------
+
+SIGNOFF_CONFIG ?= signoff/hyalite_rmw.toml
+
+.PHONY: signoff
+signoff: $(BUILD)/6_final.gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) targets || status=1; \
+	tests/scan/run_scan.sh $(BUILD)/6_final.odb $(BUILD)/reports/5_scan_chains.txt || status=1; \
+	$(MAKE) xcheck || status=1; \
+	exit $$status
+
 .PHONY: targets
 targets:
 	python3 scripts/targets/targets.py --db $(TARGET_DB) --floorplan $(BUILD)/2_floorplan.odb \

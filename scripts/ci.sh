@@ -31,7 +31,7 @@ step model_selftest python3 model/selftest.py
 step xcheck make xcheck
 
 # Function
-step signoff_function signoff run signoff/hyalite_rmw.toml --only lock,design,bench,mutants
+step signoff_function signoff run signoff/hyalite_rmw.toml --only lock,design,bench,coverage,mutants
 
 # Flow through global placement
 step flow_place make ci-flow NUM_THREADS="$threads"
