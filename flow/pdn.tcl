@@ -38,7 +38,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # The deck wants 45 nm between V6 cuts and pdngen packs them at 34 nm, and
 # V8 arrays at the default pitch fail the wire check.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Over the macro walls M6 is the only free horizontal layer. A stack as tall
+# as the 1.6 um M8 strap left no M6 track in its rows at each M5 strap, and
+# global route overflowed by 130 there (run global_route_first), so each
+# stack keeps three rows of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 3
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ------------------------------------------------------------------------------
