@@ -51,11 +51,25 @@ foreach {mux port} {u_clock_core clk_core u_clock_fab clk_fab u_clock_llr clk_ll
 
 # The gates drive the wire to their own tree's root. At x1 that took 110 ps
 # of slew at FF, and every ungated register was delayed to match, so each
-# gate gets the x4 cell of its own threshold voltage.
+# gate gets the x4 cell. The RTL's gates are RVT, because only RVT has a
+# simulation model, and took 66 ps to their registers in a trial, so every
+# gate becomes LVT.
 foreach inst [$block getInsts] {
-    if {[regexp {^ICGx[123]_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> vt]} {
-        $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_$vt]
+    if {[string match ICGx* [[$inst getMaster] getName]]} {
+        $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_L]
     }
+}
+
+# Register clock pins of a domain, without the macros and the clock gates
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {![string match *u_macro* [get_full_name $pin]] &&
+            ![string match ICG* [get_property [get_cells -of $pin] ref_name]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
 }
 
 # Buffers that placement repair put on clock nets would be taken as sinks.
@@ -78,6 +92,7 @@ detailed_placement
 # at SS). The tree builder moves both cells to the middle of the clk_scan
 # sinks unless they are locked.
 set locked {}
+set root_nets {}
 foreach mux {u_clock_core u_clock_fab u_clock_llr} {
     set mux_inst [$block findInst $mux.u_mux]
     lassign [$mux_inst getLocation] x y
@@ -90,6 +105,11 @@ foreach mux {u_clock_core u_clock_fab u_clock_llr} {
         }
     }
     lappend locked $mux_inst
+    foreach iterm [[[$mux_inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend root_nets [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
 }
 detailed_placement
 foreach inst $locked {
@@ -118,12 +138,103 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Clock gate cloning
+# ------------------------------------------------------------------------------
+
+# Synthesis gives one gate to each enable, and the largest drive 1,152
+# registers over 110 x 70 um. The tree builder then hangs a deep tree under
+# such a gate and delays every other branch to match it: run
+# clock_tree_first had five balancing buffers on the ungated branches and
+# 581 ps of insertion. Each gate with more than clone_limit sinks is split
+# into copies, one for each group of sinks cut by location, so that gating
+# happens near the leaves and the tree above the gates is shared. The copies
+# share the original's clock, enable and scan_en nets, so each register's
+# gating function is unchanged.
+set clone_limit 24
+
+proc split_sinks {sinks limit} {
+    if {[llength $sinks] <= $limit} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $index $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+set clone_count 0
+set cloned_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gclk [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gclk getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    if {[llength $sinks] <= $clone_limit} {
+        continue
+    }
+    incr cloned_gates
+    set groups [split_sinks $sinks $clone_limit]
+    set name [$inst getName]
+    set first 1
+    foreach group $groups {
+        set xs [lmap sink $group {lindex $sink 1}]
+        set ys [lmap sink $group {lindex $sink 2}]
+        set cx [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
+        set cy [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]
+        if {$first} {
+            set gate $inst
+            set first 0
+        } else {
+            set gate [odb::dbInst_create $block [$inst getMaster] ${name}_clone_$clone_count]
+            foreach pin {CLK ENA SE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block [$gclk getName]_clone_$clone_count]
+            $net setSigType CLOCK
+            [$gate findITerm GCLK] connect $net
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr clone_count
+        }
+        $gate setLocation $cx $cy
+        $gate setPlacementStatus PLACED
+    }
+}
+global_connect
+detailed_placement
+puts "clock gates cloned $cloned_gates, copies added $clone_count"
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 
-set clock_buffer BUFx12_ASAP7_75t_L
+# Only the three root nets get a tree. A clock gate is then a sink like a
+# register, and drives its own group of at most clone_limit registers with
+# no tree below it; the gates are moved up the tree afterwards to make up
+# for their delay. With a tree under each gate, the builder's balancing
+# buffers gave 550 ps of insertion and 110 ps of skew in a trial on the
+# placement of run clock_tree_first.
+# SLVT buffers took the clk_core mean from 430 to 392 ps in trials on this
+# placement, for 0.8% of the cells.
+set clock_buffer BUFx12_ASAP7_75t_SL
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+    -clk_nets [lmap net $root_nets {$net getName}] \
     -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
 
 # ------------------------------------------------------------------------------
@@ -154,28 +265,237 @@ while {[llength $queue]} {
     }
 }
 
-# Register latency at SS, for the macro offset
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set arrivals {}
-foreach pin [all_registers -clock clk_core -clock_pins] {
-    lappend arrivals [get_property $pin arrival_max_rise]
-}
-set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+# ------------------------------------------------------------------------------
+# Clock gates moved up the tree
+# ------------------------------------------------------------------------------
 
-# Each macro gets a buffer of its own at its clock pin. Its feed is the tree
-# net, on the path up from the nearest leaf buffer, whose arrival plus about
-# 55 ps of buffer and wire lands nearest 40 ps ahead of the registers. The
-# early clock brings read data out sooner and gives the macro inputs the
-# 50 ps of hold that their Liberty asks for.
+# A gate's registers lag the registers beside them by the gate's delay. Each
+# gate on a tree net is moved to the net above it, or the one above that,
+# where its registers' mean arrival lands nearest the mean of its domain's
+# ungated registers. Only nets whose buffer is within 30 um are taken, so
+# the move adds little wire to the upper tree.
+proc driver_master {pin} {
+    set net [get_nets -of $pin]
+    set driver [get_pins -of $net -filter "direction==output"]
+    if {![llength $driver]} {
+        return ""
+    }
+    return [get_property [get_cells -of $driver] ref_name]
+}
+proc mean_of {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+proc gate_registers {inst} {
+    set pins {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set sink [$iterm getInst]
+        if {[string match ICG* [[$sink getMaster] getName]]} {
+            set pins [concat $pins [gate_registers $sink]]
+        } else {
+            lappend pins "[$sink getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $pins
+}
+
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+set ungated_mean {}
+foreach clock {clk_core clk_fab clk_llr} {
+    set arrivals {}
+    foreach pin [register_clock_pins $clock] {
+        if {[string match BUF* [driver_master $pin]]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    dict set ungated_mean $clock [mean_of $arrivals]
+}
+
+set gate_moves {}
+set gate_limit [expr {30.0 * [$block getDefUnits]}]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clk [$inst findITerm CLK]
+    set feed [$clk getNet]
+    set driver [[$feed getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set registers [gate_registers $inst]
+    if {![llength $registers]} {
+        continue
+    }
+    set clock [get_name [lindex [get_property [get_pins [lindex $registers 0]] clocks] 0]]
+    set lag [expr {[mean_of [lmap pin $registers {get_property [get_pins $pin] arrival_max_rise}]] \
+        - [dict get $ungated_mean $clock]}]
+    set here [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+    lassign [$inst getLocation] gate_x gate_y
+    set best $feed
+    set best_miss [expr {abs($lag)}]
+    set net $feed
+    for {set up 0} {$up < 2} {incr up} {
+        set parent [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+        set parent_driver [[$parent getFirstOutput] getInst]
+        if {![string match BUF* [[$parent_driver getMaster] getName]]} {
+            break
+        }
+        lassign [$parent_driver getLocation] x y
+        if {abs($x - $gate_x) + abs($y - $gate_y) > $gate_limit} {
+            break
+        }
+        set arrival [get_property [get_pins [$parent_driver getName]/Y] arrival_max_rise]
+        set miss [expr {abs($lag - ($here - $arrival))}]
+        if {$miss < $best_miss} {
+            set best $parent
+            set best_miss $miss
+        }
+        set net $parent
+    }
+    if {$best ne $feed} {
+        $clk disconnect
+        $clk connect $best
+        lappend gate_moves [$inst getName]
+    }
+}
+unset_case_analysis [get_ports test_mode]
+puts "clock gates moved up the tree: [llength $gate_moves]"
+
+# ------------------------------------------------------------------------------
+# Cluster balance
+# ------------------------------------------------------------------------------
+
+# Each register hangs from a leaf buffer or a clock gate, its cluster. In a
+# trial on this placement the gated and ungated clusters of clk_fab stood
+# 90 ps apart, and clk_core spread over 145 ps. Each cluster whose mean
+# arrival is more than 12 ps from the domain's median gets delay buffers
+# ahead of its driver when early, or its driver moved one net up the tree
+# when late and the upper buffer is within 40 um. Two rounds, the second on
+# the arrivals measured after the first.
+set delay_buffer BUFx2_ASAP7_75t_L
+proc register_clusters {clock} {
+    set clusters {}
+    foreach pin [register_clock_pins $clock] {
+        set driver [get_pins -of [get_nets -of $pin] -filter "direction==output"]
+        set driver [[sta::sta_to_db_inst [get_cells -of $driver]] getName]
+        dict lappend clusters $driver [list $pin [get_property $pin arrival_max_rise]]
+    }
+    return $clusters
+}
+proc median_of {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# A driver is a plain leaf when its net feeds only its cluster's registers.
+# Delay or a move ahead of any other driver would shift the branches below
+# it too, so there the cluster's registers get a buffer of their own first,
+# and a late cluster is left alone.
+set balance_buffers 0
+set balance_moves 0
+set step_estimate 18.0
+set move_limit [expr {40.0 * [$block getDefUnits]}]
+for {set round 0} {$round < 2} {incr round} {
+    set_case_analysis 0 [get_ports test_mode]
+    estimate_parasitics -placement
+    set edits {}
+    foreach clock {clk_core clk_fab clk_llr} {
+        set clusters [register_clusters $clock]
+        set all {}
+        dict for {driver members} $clusters {
+            set all [concat $all [lmap member $members {lindex $member 1}]]
+        }
+        set median [median_of $all]
+        dict for {driver members} $clusters {
+            set lag [expr {[mean_of [lmap member $members {lindex $member 1}]] - $median}]
+            if {abs($lag) > 12.0} {
+                lappend edits [list $driver $lag [lmap member $members {lindex $member 0}]]
+            }
+        }
+    }
+    unset_case_analysis [get_ports test_mode]
+    puts "cluster balance round $round: [llength $edits] clusters off the median"
+    foreach edit $edits {
+        lassign $edit driver lag pins
+        set inst [$block findInst $driver]
+        set master [[$inst getMaster] getName]
+        set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+        set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+        set loads 0
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        set leaf [expr {$loads == [llength $pins]}]
+        lassign [$inst getLocation] x y
+        set location [list [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]]
+        if {$lag < 0} {
+            set count [expr {min(6, max(1, round(-$lag / $step_estimate)))}]
+            if {$leaf} {
+                set pin [get_pins [$inst getName]/[[$input getMTerm] getName]]
+            } else {
+                insert_buffer -buffer_cell $clock_buffer -net [get_nets -of [lindex $pins 0]] -load_pins $pins \
+                    -location $location -buffer_name clock_balance_$balance_buffers
+                set pin [get_pins clock_balance_$balance_buffers/A]
+                incr balance_buffers
+                incr count -1
+            }
+            for {set i 0} {$i < $count} {incr i} {
+                insert_buffer -buffer_cell $delay_buffer -net [get_nets -of $pin] -load_pins $pin \
+                    -location $location -buffer_name clock_balance_$balance_buffers
+                incr balance_buffers
+            }
+        } elseif {$leaf} {
+            set net [$input getNet]
+            set upper [[$net getFirstOutput] getInst]
+            if {![string match BUF* [[$upper getMaster] getName]] || [string match clock_balance_* [$upper getName]]} {
+                continue
+            }
+            set parent [[$upper findITerm A] getNet]
+            set parent_driver [[$parent getFirstOutput] getInst]
+            lassign [$parent_driver getLocation] px py
+            if {![string match BUF* [[$parent_driver getMaster] getName]] ||
+                abs($px - $x) + abs($py - $y) > $move_limit} {
+                continue
+            }
+            $input disconnect
+            $input connect $parent
+            incr balance_moves
+        }
+    }
+    detailed_placement
+}
+puts "cluster balance: $balance_buffers buffers, $balance_moves moves"
+
+# Register latency at SS, for the macro offset, with the functional clocks
+# at the roots
+proc mean_register_arrival {clock} {
+    return [mean_of [lmap pin [register_clock_pins $clock] {get_property $pin arrival_max_rise}]]
+}
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+set register_mean [mean_register_arrival clk_core]
+
+# Each macro gets a buffer of its own at its clock pin. Its feed is a tree
+# net on the path up from the nearest leaf buffer. The first pick assumes
+# 55 ps of buffer and wire; the second uses the delay measured on the first,
+# and takes the feed whose arrival lands nearest 40 ps ahead of the
+# registers. The early clock brings read data out sooner and gives the macro
+# inputs the 50 ps of hold that their Liberty asks for. run clock_tree_first
+# took one pick only, and its wire to far feeds left macros up to 97 ps late.
 set macro_offset  -40.0
-set buffer_delay   55.0
-set macro_buffers {}
+set macro_candidates {}
 foreach entry $macro_pins {
     set iterm [lindex $entry 0]
     set macro [$iterm getInst]
-    if {[dict exists $macro_buffers [$macro getName]]} {
-        $iterm connect [dict get $macro_buffers [$macro getName]]
+    if {[dict exists $macro_candidates [$macro getName]]} {
         continue
     }
     lassign [$iterm getAvgXY] found x y
@@ -188,23 +508,43 @@ foreach entry $macro_pins {
             set best_distance $distance
         }
     }
-
-    set feed ""
+    set candidates {}
     set net [[$best findITerm A] getNet]
     while {1} {
         set driver [[$net getFirstOutput] getInst]
         if {![string match BUF* [[$driver getMaster] getName]]} {
             break
         }
-        set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
-        set miss [expr {abs($arrival + $buffer_delay - $register_mean - $macro_offset)}]
+        lappend candidates [list $net [get_property [get_pins [$driver getName]/Y] arrival_max_rise]]
+        set net [[$driver findITerm A] getNet]
+    }
+    dict set macro_candidates [$macro getName] $candidates
+}
+
+proc pick_feed {candidates delay target} {
+    set feed ""
+    foreach candidate $candidates {
+        lassign $candidate net arrival
+        set miss [expr {abs($arrival + $delay - $target)}]
         if {$feed eq "" || $miss < $feed_miss} {
             set feed $net
             set feed_miss $miss
         }
-        set net [[$driver findITerm A] getNet]
     }
+    return $feed
+}
 
+set target [expr {$register_mean + $macro_offset}]
+set macro_buffers {}
+foreach entry $macro_pins {
+    set iterm [lindex $entry 0]
+    set macro [$iterm getInst]
+    if {[dict exists $macro_buffers [$macro getName]]} {
+        $iterm connect [lindex [dict get $macro_buffers [$macro getName]] 1]
+        continue
+    }
+    set feed [pick_feed [dict get $macro_candidates [$macro getName]] 55.0 $target]
+    lassign [$iterm getAvgXY] found x y
     set index [dict size $macro_buffers]
     set buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] macro_clock_buffer_$index]
     set net [odb::dbNet_create $block macro_clock_$index]
@@ -214,10 +554,76 @@ foreach entry $macro_pins {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     $iterm connect $net
-    dict set macro_buffers [$macro getName] $net
+    dict set macro_buffers [$macro getName] [list $buffer $net $iterm]
 }
 global_connect
 detailed_placement
+
+# Second pick on the measured buffer and wire delay
+estimate_parasitics -placement
+foreach name [dict keys $macro_buffers] {
+    lassign [dict get $macro_buffers $name] buffer net iterm
+    set feed_pin [$buffer findITerm A]
+    set feed [$feed_pin getNet]
+    set latency [get_property [get_pins $name/[[$iterm getMTerm] getName]] arrival_max_rise]
+    set feed_arrival [get_property [get_pins [[[$feed getFirstOutput] getInst] getName]/Y] arrival_max_rise]
+    set delay [expr {$latency - $feed_arrival}]
+    set better [pick_feed [dict get $macro_candidates $name] $delay $target]
+    if {$better ne $feed} {
+        $feed_pin disconnect
+        $feed_pin connect $better
+    }
+}
+unset_case_analysis [get_ports test_mode]
+
+# ------------------------------------------------------------------------------
+# Domain roots balanced for shift
+# ------------------------------------------------------------------------------
+
+# In shift mode clk_scan reaches all three trees through their muxes, and
+# chains and synchronizers pass between domains. In run clock_tree_first the
+# core tree stood 190 ps behind the fabric tree and hold missed by 192 ps on
+# those paths. Buffers on the scan input of each earlier mux bring its mean
+# register arrival to within 15 ps of the latest domain's, without touching
+# the functional insertion.
+set domain_pins {}
+foreach clock {clk_core clk_fab clk_llr} {
+    dict set domain_pins $clock [register_clock_pins $clock]
+}
+proc mean_scan_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+set_case_analysis 1 [get_ports test_mode]
+estimate_parasitics -placement
+set shift_means {}
+foreach clock {clk_core clk_fab clk_llr} {
+    dict set shift_means $clock [mean_scan_arrival [dict get $domain_pins $clock]]
+}
+set latest [tcl::mathfunc::max {*}[dict values $shift_means]]
+set shift_buffers 0
+foreach {clock mux} {clk_core u_clock_core clk_fab u_clock_fab clk_llr u_clock_llr} {
+    set pin [get_pins $mux.u_mux/B1]
+    lassign [[$block findInst $mux.u_mux] getLocation] x y
+    set location [list [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]]
+    set mean [dict get $shift_means $clock]
+    set count 0
+    while {$latest - $mean > 15.0 && $count < 16} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of $pin] -load_pins $pin \
+            -location $location -buffer_name ${mux}_scan_delay_$count
+        incr count
+        incr shift_buffers
+        estimate_parasitics -placement
+        set mean [mean_scan_arrival [dict get $domain_pins $clock]]
+    }
+    dict set shift_means $clock $mean
+}
+unset_case_analysis [get_ports test_mode]
+detailed_placement
+puts "shift balance: $shift_buffers buffers, means $shift_means"
 
 set report [open $report_dir/4_cts_macro_clocks.txt w]
 foreach entry $macro_pins {
@@ -248,7 +654,7 @@ repair_timing -setup -repair_tns 100 -verbose
 # buffers each one took seconds, and most of the misses are crossings that
 # meet only on clk_scan, where the domains' trees stand up to 240 ps apart.
 # The cap ends the command with RSZ-0060, which is no failure of the stage.
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose} message]} {
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose} message]} {
     puts "hold repair stopped: $message"
 }
 detailed_placement
@@ -315,18 +721,21 @@ puts $report ""
 puts $report "clock      sinks     min     max    mean    skew  (ps, SS late)"
 set register_mean {}
 foreach clock {clk_core clk_fab clk_llr} {
-    set arrivals {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        if {![string match *u_macro* [get_full_name $pin]]} {
-            lappend arrivals [get_property $pin arrival_max_rise]
-        }
-    }
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set arrivals [lmap pin [register_clock_pins $clock] {get_property $pin arrival_max_rise}]
+    set mean [mean_of $arrivals]
     dict set register_mean $clock $mean
     set low [tcl::mathfunc::min {*}$arrivals]
     set high [tcl::mathfunc::max {*}$arrivals]
     puts $report [format "%-8s %7d %7.1f %7.1f %7.1f %7.1f" $clock [llength $arrivals] $low $high $mean [expr {$high - $low}]]
 }
+
+puts $report ""
+puts $report "shift mode mean register arrival (ps, SS late)"
+set_case_analysis 1 [get_ports test_mode]
+foreach clock {clk_core clk_fab clk_llr} {
+    puts $report [format "%-8s %7.1f" $clock [mean_scan_arrival [dict get $domain_pins $clock]]]
+}
+set_case_analysis 0 [get_ports test_mode]
 
 set prg_registers [concat \
     [get_fanin -to [get_ports {prg_tdata* prg_tuser* prg_tlast prg_tvalid}] -startpoints_only -only_cells] \

@@ -32,12 +32,12 @@ read_sdc $flow_sdc
 
 # M1 holds the cell pins and rails only. M8 and M9 are the supply mesh.
 set_routing_layers -signal M2-M7 -clock M4-M7
-# The platform's adjustment of 0.25 overflowed, and each extra pass took a
-# minute. Passes are capped so that the stage ends with its overflow report.
+# The platform's adjustment of 0.25 overflowed. Passes are capped so that the
+# stage ends with its overflow report.
 set_global_routing_layer_adjustment M2-M7 0.15
 
 pin_access
-global_route -congestion_iterations 10 -allow_congestion -verbose \
+global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $report_dir/5_1_grt_congestion.rpt
 
 estimate_parasitics -global_routing
@@ -46,12 +46,12 @@ estimate_parasitics -global_routing
 # Repair
 # ------------------------------------------------------------------------------
 
-# Repairs run outside incremental routing. Inside it, repair_design rerouted
-# each changed net at once and had not finished its first pass in 11 minutes.
-repair_design
+# Repairs run outside incremental routing. repair_design is left to the
+# placement stage, because on routed parasitics it had not finished its
+# first pass over 93,000 nets in 11 minutes (run global_route_first).
 repair_timing -setup -repair_tns 100 -verbose
 # The buffer cap ends the command with RSZ-0060.
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 3 -verbose} message]} {
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 3 -verbose} message]} {
     puts "hold repair stopped: $message"
 }
 
