@@ -464,6 +464,13 @@ for {set round 0} {$round < 2} {incr round} {
                 abs($px - $x) + abs($py - $y) > $move_limit} {
                 continue
             }
+            # A move gains one buffer and its wire, which can be more than
+            # twice the lag, and would then leave the cluster further off.
+            set gain [expr {[get_property [get_pins [$upper getName]/Y] arrival_max_rise] -
+                            [get_property [get_pins [$parent_driver getName]/Y] arrival_max_rise]}]
+            if {$gain > 2.0 * $lag} {
+                continue
+            }
             $input disconnect
             $input connect $parent
             incr balance_moves

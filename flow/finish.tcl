@@ -52,24 +52,23 @@ read_sdc $flow_sdc
 # Reports
 # ------------------------------------------------------------------------------
 
-# Setup at SS and hold at FF, by clock
+# Setup at SS and hold at FF. Worst slack by clock, and total negative slack
+# for the whole block, because summing every failing path of each clock took
+# 20 minutes in the clock tree stage.
 set report [open $report_dir/6_final_timing.txt w]
-puts $report "clock      setup_wns   setup_tns    hold_wns    hold_tns  (ps)"
+puts $report "clock      setup_wns    hold_wns  (ps)"
 foreach clock {clk_core clk_fab clk_llr clk_scan} {
     set line [format "%-8s" $clock]
     foreach side {max min} {
-        set paths [find_timing_paths -path_group $clock -path_delay $side \
-            -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
-        set tns 0.0
-        foreach path $paths {
-            set tns [expr {$tns + [sta::time_sta_ui [$path slack]]}]
-        }
         set worst [find_timing_paths -path_group $clock -path_delay $side -group_path_count 1]
         set worst [expr {[llength $worst] ? [sta::time_sta_ui [[lindex $worst 0] slack]] : 0.0}]
-        append line [format " %11.1f %11.1f" $worst $tns]
+        append line [format " %11.1f" $worst]
     }
     puts $report $line
 }
+puts $report ""
+puts $report [format "setup tns (SS)  %12.1f ps" [total_negative_slack -corner slow -max]]
+puts $report [format "hold tns (FF)   %12.1f ps" [total_negative_slack -corner fast -min]]
 close $report
 
 report_checks -path_delay max -group_path_count 5 -fields {cap slew fanout} -digits 1 \

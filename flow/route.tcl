@@ -7,9 +7,8 @@ source flow/platform.tcl
 
 read_db $build_dir/5_1_grt.odb
 
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -output_drc $report_dir/5_2_route_drc.rpt \
     -drc_report_iter_step 5 \
     -verbose 1
