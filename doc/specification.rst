@@ -20,10 +20,15 @@ instance is placed four times in the controller, one for each group of four
 NAND channels.
 
 The block is built in ASAP7 at a core clock of 1.0 GHz. It holds 23 SRAM
-macros and about 52,000 standard cells. Its ports, packets, completions and
-reset behaviour are given in the Hyalite-RMW Interface. This document gives
-the code, the decoder and its schedule, the memories, the units and their
-signals, the clocking, the floorplan and the power grid.
+macros, and about 52,000 standard cells were planned (synthesis gives
+84,499). Its ports, packets, completions and reset behaviour are given in
+the Hyalite-RMW Interface. This document gives the code, the decoder and its
+schedule, the memories, the units and their signals, the clocking, the
+floorplan and the power grid.
+
+The RTL is frozen as it stands at commit 295e92c, the last commit to change
+it. From here an RTL change needs a reason from a report, a review or a
+failing test. The outline of section 8 is frozen with it.
 
 The units are listed in the next table.
 
@@ -524,6 +529,16 @@ its large register banks, and no domain is gated as a whole. In shift mode
 ``clock_mux`` wrapper, and ``scan_en`` drives the test enable of every clock
 gate.
 
+Each tree hangs from a BUFx24 beside its clock mux. Clock gates with more
+than 24 registers are cloned by location in the layout, so that gating
+happens near the leaves, and each gate is hung higher in the tree by about
+its own delay. Clock buffers are SLVT, which took the clk_core mean about
+40 ps below an LVT tree, and every gate is an LVT ICGx4. The scan input of
+each clock mux is delayed so that the three domains' trees arrive together
+in shift mode, where chains and synchronizers pass between them. The macro
+clock pins each have a buffer of their own, hung to reach about 40 ps ahead
+of the register mean.
+
 7.2 Reset sequence
 ------------------
 
@@ -572,9 +587,22 @@ first stage of a synchronizer.
 
 The outline follows the requirement: 53% starting utilization (standard
 cells of the scan-ready netlist and the macros, over the core, at floorplan)
-in a rectangle of 1.2:1, wider than tall. With 21,350 um2 of macros and an
-estimated 9,500 um2 of cells, the core is about 265 x 220 um. It is computed
-from the first synthesis and fixed at RTL freeze.
+in a rectangle of 1.2:1, wider than tall. The netlist at RTL freeze has
+12,032 um2 of cells as scan flops and 21,348 um2 of macros, which sets the
+outline below. The core height is a multiple of 2.16 um, so that macros
+flush with the north edge stay on the M4 track grid, and the die adds a
+2.16 um margin on each side. The outline is frozen with the RTL.
+
+The frozen outline is given in the following table.
+
+=====================  ===============  ===============  ==============
+Outline                Width (um)       Height (um)      Area (um2)
+=====================  ===============  ===============  ==============
+Core                   274.752          228.960          62,907.2
+Die                    279.072          233.280          65,101.9
+=====================  ===============  ===============  ==============
+
+The starting utilization is 53.06% and the core's aspect ratio 1.200.
 
 The decoder sits in the middle with its lane field between two walls of
 macros. Each wall is three columns, each an APP macro over its slot's check

@@ -23,9 +23,11 @@ placement_units          3ccb287         placement    +10.2 ps        0     .   
 placement_head           eb243ab         placement    +1.0 ps         0     .         .         .    33,594 um2 (design area, 53%)
 clock_tree_first         3ccb287         clock tree   +0.5 ps         0     -191.7    .         .    12,983 um2 (cells)
 global_route_first       3ccb287         global rt.   -341.1 ps       -79   -221.7    135       .    12,983 um2 (cells)
+full_pass_first          84b2938         clock tree   -0.1 ps         0     -74.6     .         .    12,858 um2 (cells)
+full_pass_first          84b2938         global rt.   -66.8 ps        -6.2  -182.0    0         .    13,528 um2 (cells)
 =======================  ==============  ===========  ==============  ====  ========  ========  ===  ==============================
 
-TNS is in ns for the global-route run. The clock-tree and global-route runs
+TNS is in ns for the global-route runs. The clock-tree and global-route runs
 start from the ``placement_units`` database. Hold WNS is the worst over the
 clocks at FF (clk_scan); clk_core alone is -121.4 ps after the tree. The
 global-route run stopped during repair, so its figures are before repair and
@@ -34,6 +36,9 @@ no database was written. The records of the runs are
 ``clock_tree_first.rst``, ``global_route_first.rst`` and, for
 ``placement_head``, section 2 below. The run
 ``placement_units`` placed the RTL before the I/O fixes of commit b7a404c.
+The run ``full_pass_first`` starts from the placement of commit a107e9a
+(RTL of 295e92c) and is recorded in ``clock_tree_balanced.rst`` and
+``global_route_balanced.rst``. Its detailed routing was stopped unfinished.
 
 2 Placement at the landed RTL
 =============================
