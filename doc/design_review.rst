@@ -255,3 +255,120 @@ The faults that were shown are listed in the next table.
      - minor
      - W of 73 or less is required, with 72 as the design point.
      - Workload run (``window_cycles``).
+
+4 Review of the changed clock tree
+==================================
+
+The first clock tree run missed the 350 ps insertion cap on ``clk_core`` and,
+in shift mode, missed hold between domains. The clock tree stage was then
+changed. Large clock gates are cloned by location, the tree is built on the
+three root nets with every gate as a sink, clusters are balanced against the
+domain median, the scan input of each clock mux is delayed, and every macro
+clock pin gets its own early buffer. The changed plan was read against the
+requirements by a reviewer who had no part in it. The faults that were shown
+are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - No step sets the ``clk_core`` median or checks the latest sink.
+       Step 4 of the clock tree stage pulls every cluster to within 12 ps of
+       the median, the program-port registers included, and these sit on the
+       shortest branches beside the clock port on the east edge. A median of
+       260 ps meets the cap but puts them at 248 to 272 ps, outside the 280
+       to 350 ps that matches the sequencer's tree. A median of 330 ps
+       instead puts the far registers of a late cluster above 350 ps.
+     - serious
+     - The program-port registers get their own buffers, hung to land at
+       315 ps at SS, and are left out of step 4. The median is chosen so
+       that every sink, the spread under each gate included, is at 350 ps or
+       less. Both are checked on the routed database, and the program-port
+       offset goes in the offset table.
+     - open
+   * - 2
+     - Step 6 sets the macro offset at SS only. An offset made of tree delay
+       shrinks to about 20 ps at FF, while the macro inputs (about 2,400
+       address, data and control pins on the 23 macros) still need 50 ps of
+       macro hold and 10 ps of uncertainty. A register beside a macro, with
+       about 20 ps of clock-to-output at FF, misses hold by about 20 ps, and
+       several thousand hold buffers come back. The nearest tree net can
+       also miss 40 ps by half a tree level, and an offset of 60 ps takes
+       60 ps from the setup of every input of that macro.
+     - moderate
+     - Each macro buffer is picked on both corners, with enough offset at FF
+       for the hold of its nearest input and no more at SS than the setup of
+       its slowest input allows. The specification gives that range. Each
+       offset is listed at SS in the offset table, and the hold-buffer share
+       at FF is reported after the tree.
+     - open
+   * - 3
+     - Step 5 aligns the mean arrivals of the three domains under
+       ``clk_scan`` to 15 ps, but hold is set by the worst pair. A Gray
+       pointer flop on an early ``clk_fab`` cluster feeds the first
+       synchronizer flop on a late ``clk_core`` cluster. With 80 ps of skew
+       allowed in each domain, the 15 ps left between the means and 5% OCV
+       on some 350 ps of unshared tree on each side (35 ps at SS), the
+       capture can be up to about 130 ps late, against a few tens of ps of
+       clock-to-output and wire. The delay on each scan input tracks its
+       tree only at the corner where it was set. Section 7.1 also has chains
+       passing between domains, while section 7.3 keeps every chain in one.
+     - moderate
+     - ``scan_en`` is held at 1 in the shift-mode constraints, so that no
+       D-pin path, the crossings included, is timed in shift. Where the scan
+       flop's Liberty does not condition its D arcs on scan enable, the first
+       stages of the crossings get a shift-only exception with its written
+       reason. Every chain stays in one domain as section 7.3 states, and the
+       scan input delays and the sentence in section 7.1 are dropped.
+     - open
+   * - 4
+     - The layout uses LVT ICGx4 gates and SLVT BUFx12 buffers, and the kit
+       has simulation models for RVT only. The testbench run on the routed
+       netlist and the scan shift simulation through every chain, which needs
+       the stitched netlist, stop at elaboration on cells without a model.
+       A check that cannot run fails.
+     - moderate
+     - Each LVT and SLVT cell is simulated with the RVT model of the same
+       function, mapped by cell name in the simulation build only.
+       Equivalence and timing keep the Liberty of the real threshold
+       voltage.
+     - Already in place: the scan shift run renames LVT and SLVT cells to
+       the RVT models (``tests/scan/run_scan.sh``). The sign-off command's
+       gate simulation brings its own cell models.
+   * - 5
+     - A gate with 24 registers or fewer is never cloned, however far apart
+       its registers lie, and with no tree below it only its wire sets their
+       spread. Step 4 looks at cluster means only. A 20-register gate spread
+       along 100 um of the lane field has roughly 35 ps between its near and
+       far registers at SS. Next to two clusters 12 ps either side of the
+       median, that uses about 60 ps of the 80 ps skew budget before OCV. The
+       size and span of the cloned groups are not stated either.
+     - minor
+     - Every gate's registers are cut into groups within a bounding box
+       (about 25 um) and a load limit, and gates of any size are cloned when
+       their registers exceed it. Step 4 balances on each cluster's earliest
+       and latest register as well as its mean.
+     - open
+   * - 6
+     - The clock table in section 7.1 gives setup uncertainty only and none
+       for ``clk_scan``. Constraints written from it time hold at FF without
+       the 10 ps that the requirements set, on the macro inputs of case 2
+       and on the chain hops in shift mode among others.
+     - minor
+     - A hold column of 10 ps is added for all four clocks.
+     - open
+
+No fault was shown in the function of the cloned gates. Every copy takes the
+original's clock, enable and ``scan_en`` nets, and its clock pin now arrives
+later than that of the old gate at the head of its own tree, which gives the
+enable path more time. The larger enable net, which reaches every copy, was
+not shown to fail. The SLVT clock buffers come to about 2% of the cells, well
+inside the 35% cap. Gating at the leaves leaves more of the tree running
+while banks are idle, but the requirements set no clock power figure, and no
+IR-drop case could be shown from the plan.

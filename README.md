@@ -80,6 +80,12 @@ The list of misses stands in `signoff/pending`. The main ones are:
   used only a cycle after the synchronized valid. The crossings check takes
   it as qualified; a register that may go metastable while unused is
   listed here as a weakness.
+- The review of the changed clock tree (design review, section 4) found
+  five open faults: no step holds the program-port registers in their window
+  or checks the latest sink, the macro offset is set at SS only, domain
+  means alone do not bound crossing hold in shift mode, small gates spread
+  over a wide area are never cloned, and the clock table lacks the hold
+  uncertainty.
 - The project's own target scripts (insertion, skew, offset table, hold
   share, SLVT share, outline) have not run on a routed database.
 
