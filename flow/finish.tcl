@@ -19,7 +19,13 @@ set block [ord::get_db_block]
 # Fill
 # ------------------------------------------------------------------------------
 
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold voltage has its own implant, and a gap takes a filler of its
+# neighbours' flavour (DPL-0050 with LVT fillers only).
+set fillers {}
+foreach vt {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
@@ -31,7 +37,7 @@ check_placement -verbose
 # router's patches.
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} \
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] \
     $build_dir/6_final.v
 
 # ------------------------------------------------------------------------------
