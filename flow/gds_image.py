@@ -19,10 +19,10 @@ view.set_config("text-visible", "false")
 view.load_layout(gds_path, 0)
 view.max_hier()
 
-# Metal layers of the kit's stream map, lowest first
-metals = {20: "M2", 30: "M3", 40: "M4", 50: "M5", 60: "M6", 70: "M7", 80: "M8", 90: "M9"}
-colors = {"M2": 0x3060e0, "M3": 0xe03030, "M4": 0x30a040, "M5": 0xd09020,
-          "M6": 0x8040c0, "M7": 0x20a0a0, "M8": 0x909090, "M9": 0x606060}
+# Signal layers of the kit's stream map. M1 and M2 carry the rails and would
+# hide the rest, and M8 and M9 are the supply mesh.
+metals = {30: "M3", 40: "M4", 50: "M5", 60: "M6", 70: "M7"}
+colors = {"M3": 0xe03030, "M4": 0x30a040, "M5": 0xd09020, "M6": 0x8040c0, "M7": 0x20a0a0}
 
 view.clear_layers()
 layout = view.cellview(0).layout()
@@ -35,8 +35,16 @@ for index in layout.layer_indexes():
     node.source = f"{info.layer}/{info.datatype}@1"
     node.fill_color = colors[name]
     node.frame_color = colors[name]
-    node.dither_pattern = 1
+    node.dither_pattern = 2
     view.insert_layer(view.end_layers(), node)
+
+# Die outline
+outline = lay.LayerPropertiesNode()
+outline.source = "235/0@1"
+outline.frame_color = 0x000000
+outline.dither_pattern = 1
+outline.fill_color = 0xffffff
+view.insert_layer(view.begin_layers(), outline)
 
 view.zoom_fit()
 box = layout.top_cell().dbbox()

@@ -25,6 +25,7 @@ clock_tree_first         3ccb287         clock tree   +0.5 ps         0     -191
 global_route_first       3ccb287         global rt.   -341.1 ps       -79   -221.7    135       .    12,983 um2 (cells)
 full_pass_first          84b2938         clock tree   -0.1 ps         0     -74.6     .         .    12,858 um2 (cells)
 full_pass_first          84b2938         global rt.   -66.8 ps        -6.2  -182.0    0         .    13,528 um2 (cells)
+full_pass_first          84b2938 [2]     final        -64.9 ps        -4.4  -197.1    .         6    35,005 um2 (design area, 56%)
 =======================  ==============  ===========  ==============  ====  ========  ========  ===  ==============================
 
 TNS is in ns for the global-route runs. The clock-tree and global-route runs
@@ -37,8 +38,10 @@ no database was written. The records of the runs are
 ``placement_head``, section 2 below. The run
 ``placement_units`` placed the RTL before the I/O fixes of commit b7a404c.
 The run ``full_pass_first`` starts from the placement of commit a107e9a
-(RTL of 295e92c) and is recorded in ``clock_tree_balanced.rst`` and
-``global_route_balanced.rst``. Its detailed routing was stopped unfinished.
+(RTL of 295e92c) and is recorded in ``clock_tree_balanced.rst``,
+``global_route_balanced.rst`` and ``full_pass_first.rst``. Its final row is
+extracted (OpenRCX) and timed with the flow constraints; DRC there is the
+router's count. [2] With the filler fix of the commit after 84b2938.
 
 2 Placement at the landed RTL
 =============================

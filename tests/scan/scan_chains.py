@@ -72,6 +72,15 @@ def trace(instances, aliases):
     for left, right in aliases:
         drivers[left].append(("assign", f"assign {left}", {"A": right}))
 
+    # Repair and hold buffers on scan_en sit between the port and the gates.
+    def source(net):
+        for _ in range(64):
+            found = drivers.get(net, [])
+            if len(found) != 1 or not (found[0][0] == "assign" or BUFFER.match(found[0][0])):
+                return net
+            net = found[0][2].get("A", "")
+        return net
+
     scan_flops = {name for cell, name, pins in instances if SCAN_FLOP.match(cell)}
     plain_flops = [name for cell, name, pins in instances if PLAIN_FLOP.match(cell)]
     chains = []
@@ -112,8 +121,8 @@ def trace(instances, aliases):
             elif INVERTER.match(cell):
                 inversions += 1
                 net = pins.get("A", "")
-            elif SCAN_OUT_GATE.match(cell) and "scan_en" in (pins.get("A"), pins.get("B")):
-                net = pins["B"] if pins.get("A") == "scan_en" else pins.get("A", "")
+            elif SCAN_OUT_GATE.match(cell) and "scan_en" in (source(pins.get("A")), source(pins.get("B"))):
+                net = pins["B"] if source(pins.get("A")) == "scan_en" else pins.get("A", "")
             else:
                 errors.append(f"chain {index}: net {net} is driven by {name} ({cell}), after {len(stages)} flops")
                 break

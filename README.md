@@ -8,44 +8,45 @@ decoder (64 lanes, two codewords interleaved), merges clean and dirty lines,
 re-encodes the page and streams it to the channel sequencer. It holds 23 SRAM
 macros and is placed four times in the controller.
 
-![Placed block](runs/placement_head.png)
-
-The picture is the timing-driven placement of commit eb243ab (macros grey
-with their pin edge in red, flops green, other cells blue).
-
 ## Status
 
 The block is **not signed off**. The RTL is frozen (commit 295e92c) and so
 is the outline (core 274.752 x 228.960 um, die 279.072 x 233.280 um). The
-flow runs through scan, placement, clock trees and global routing at full
-size. Detailed routing, GDS and the full sign-off run are open: the run
-`full_pass_first` reached detailed routing, which had not finished when the
-session's time ran out. Hold at FF is not closed after global route. Unless
-a row says otherwise, the figures below come from run `full_pass_first`
-(flow of commit 84b2938 on the RTL of 295e92c; records in `runs/`).
+run `full_pass_first` took the full-size block through scan, placement,
+clock trees, global and detailed routing, fill, extraction and GDS (flow of
+commit 84b2938 with the filler fix that follows it, on the RTL of 295e92c).
+Setup, hold and the electrical rules are missed on the routed layout, and
+the sign-off run on it was stopped before it finished (see
+`runs/full_pass_first.rst`). Unless a row says otherwise, the figures below
+come from that run.
+
+![Routed block](runs/full_pass_first.png)
+
+The picture is the routed layout of run `full_pass_first` (M3 to M7, north
+up): the decoder's lane field in the middle, the macro walls on the south
+side and the staging and dirty-line macros in the north band.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Page time at three iterations | 7,600 cycles or fewer | 7,488 cycles (W = 72, T = 288) | `signoff --only bench`, `bench_page_cycles` |
-| RTL line and branch coverage | 90% | 98.2% of lines, 97.3% of branches | `signoff --only coverage`, in CI |
+| RTL line and branch coverage | 90% | 98.2% of lines, 97.3% of branches | `signoff` coverage, in CI |
 | Mutants | 85% and 70% | not judged: the tool's netlist fails the workload with no mutant on | `signoff/pending` |
-| Crossings and structure | every crossing listed | pass on the placed database (1,879 crossings) | `signoff --only crossings,structure` on `5_place.odb` |
-| Starting utilization | 53% | 53.06% | `reports/2_floorplan.txt` |
+| Equivalence, structure, crossings, LVS | pass | pass on the routed layout | sign-off run of `full_pass_first` |
+| Starting utilization | 53% | 53.06% | `reports/2_floorplan.txt`, target `floorplan_outline` |
 | Aspect ratio | 1.2:1, wider than tall | 274.752 x 228.960 um (1.20) | same |
 | Cells | about 52,000 (plan) | 84,499 after synthesis, 99,664 after global route | `reports/synth_stat.txt`, global route log |
-| Scan chains | 16, one domain each | 16 (13 core, 2 fabric, 1 LLR) | `reports/5_scan_chains.txt` |
-| clk_core insertion and skew | 350 ps, 80 ps | mean 389 ps, 333 to 467 ps (134 ps) | `reports/4_cts_timing.txt` (SS, placement estimates) |
-| clk_fab / clk_llr insertion and skew | 350 ps, 80 ps | max 295 / 255 ps, skew 49 / 27 ps | same |
-| Program-port registers | 280 to 350 ps | 389 to 400 ps (`prg_tdata`), near the mean | same |
-| Macro clock offset | about 40 ps early | 51 ps early to 45 ps late (28 of 29 pins early) | same |
-| Shift-mode domain means | together | 548 / 540 / 540 ps | same |
-| Setup at SS after global route | 0 ps or better | -66.8 ps clk_core, -18.3 ps clk_fab | `reports/5_1_grt_timing.txt` |
-| Hold at FF after global route | 0 ps or better | -182 ps (10,113 endpoints before the capped repair) | same |
-| Global route overflow | 0 | 0 | global route log |
-| Hold buffers | under 10% of cell area | 7.4% (996 um2 of 13,528 um2), hold not closed | `reports/5_1_grt_timing.txt` |
-| SLVT share | 35% or less | 0.8% (clock buffers) | `reports/4_cts_timing.txt` |
-| Four-state check, scan shift through 16 chains | no unknown control output, every chain | pass (placed netlist) | `make xcheck`, `make scan-check-ci` |
-| Detailed route, DRC, LVS, IR drop, sign-off timing | see limits | not reached | |
+| Scan chains | 16, one domain each | 16 (13 core, 2 fabric, 1 LLR); shift passes on the placed netlist, fails on 2 fabric chains of the routed one | `make scan-check-ci`, `tests/scan/run_scan.sh` |
+| Detailed route | no violation | 6 metal spacing violations | `reports/5_2_route_drc.rpt` |
+| Setup at SS, extracted | 0 ps or better | -64.9 ps clk_core, -6.0 ps clk_fab (TNS -4.4 ns) | `reports/6_final_timing.txt` (flow constraints) |
+| Hold at FF, extracted | 0 ps or better | -197.1 ps (TNS -52.5 ns) | same |
+| Slew and capacitance | Liberty's limits | 2,066 misses, 1,208 on cloned gates' enables | `reports/6_final_electrical.txt` |
+| clk_core insertion and skew | 350 ps, 80 ps | 620 ps max (mean 402), 340 ps with OCV | target `clock_insertion` on the routed database |
+| clk_fab / clk_llr insertion and skew | 350 ps, 80 ps | 302 / 245 ps, 95 / 64 ps | same |
+| Program-port registers | 280 to 350 ps | 310 to 618 ps | same |
+| Macro clock offset | about 40 ps early | 82 ps early to 123 ps late | target `clock_offsets` |
+| Hold buffers at FF | under 10% of cell area | 7.36%, hold not closed | target `hold_share` |
+| SLVT share | 35% or less | 0.80% | target `slvt_share` |
+| Four-state check | no unknown control output | pass | `make xcheck` |
 
 The cell count is 62% above the plan's estimate after synthesis. About
 15,900 of the cells are flops and 11,700 are the inverters that ASAP7's
@@ -56,38 +57,44 @@ clock and balancing buffers and 7,371 hold buffers.
 
 The list of misses stands in `signoff/pending`. The main ones are:
 
-- Detailed routing, fill, GDS and the full sign-off run in both modes. The
-  stages and `make signoff` exist; `flow/route.tcl` ran for the first time
-  in `full_pass_first` (39,248 violations after its first pass, 14 threads)
-  and was stopped unfinished. `flow/finish.tcl`, `flow/gds.py` and
-  `flow/gds_image.py` have not run on a routed database.
+- The full sign-off run on the routed layout. It was started on
+  `full_pass_first` and stopped unfinished; section 5 of
+  `runs/full_pass_first.rst` lists the checks that it finished.
 - Hold at FF: about half the misses are scan inputs, whose hold arcs OpenSTA
   times in every mode, then macro inputs (about 50 ps each at FF) and chain
   links between clusters of clk_core. Repair in the flow is capped and
   works on the flow constraints, which leave `test_mode` and `scan_en` free.
   `runs/global_route_balanced.rst` gives the plan for the next pass.
-- Setup after global route: -66.8 ps on clk_core once the hold buffers were
-  in. The `prg_tready` path had 1 ps at placement; registering it behind a
-  skid buffer is the first RTL change a timing report may call for.
-- Clock tree: clk_core's mean (389 ps) and skew (134 ps) miss the plan's
-  350 ps and 80 ps. The program-port registers sit at the mean, as sign-off
-  asks, not in the plan's 280 to 350 ps window. One macro clock pin is late.
+- Setup: -64.9 ps on clk_core after extraction, in the decoder's phase 2
+  into the minima, once the hold buffers were in. The `prg_tready` path had
+  1 ps at placement; registering it behind a skid buffer is the first RTL
+  change a timing report may call for.
+- Electrical: cloning added loads to the gates' enable and `scan_en` nets
+  after placement repair, and no later stage repairs them (slews up to
+  1.77 ns). The clock tree stage must run repair_design after cloning.
+- Detailed routing left 6 metal spacing violations; no ECO was run.
+- Clock tree: on the routed database clk_core reaches 620 ps and spreads
+  340 ps with OCV, clk_fab's skew is 95 ps, the program-port registers span
+  310 to 618 ps and the macro offsets 82 ps early to 123 ps late.
+- Scan shift on the routed netlist: chains 2 and 5 (clk_fab) mismatch in 16
+  and 30 of 64 compared bits. The simulation is zero-delay (the kit models'
+  specify delays are 0), so a delta-cycle race along the fabric tree's
+  balancing buffers is the likely cause; it is not settled. The placed
+  netlist passes.
 - Mutants: with no mutant on, the sign-off tool's own netlist of the RTL
   fails the workload, while Yosys's netlist from the same read script
   passes it. The row in `signoff/pending` starts with `tool:`, and the
   testbench's `+inject_error` run stands in.
-- The owed-tag register samples its FIFO word on every core cycle and is
-  used only a cycle after the synchronized valid. The crossings check takes
-  it as qualified; a register that may go metastable while unused is
-  listed here as a weakness.
 - The review of the changed clock tree (design review, section 4) found
   five open faults: no step holds the program-port registers in their window
   or checks the latest sink, the macro offset is set at SS only, domain
   means alone do not bound crossing hold in shift mode, small gates spread
   over a wide area are never cloned, and the clock table lacks the hold
   uncertainty.
-- The project's own target scripts (insertion, skew, offset table, hold
-  share, SLVT share, outline) have not run on a routed database.
+- The owed-tag register samples its FIFO word on every core cycle and is
+  used only a cycle after the synchronized valid. The crossings check takes
+  it as qualified; a register that may go metastable while unused is
+  listed here as a weakness.
 
 ## Building and testing
 
