@@ -58,6 +58,69 @@ never buffered again. The clock tree stage must repair them after cloning.
 4 Not done
 ==========
 
-The sign-off run on this layout is recorded in section 5, with the checks it
-finished before the session's time ran out. No ECO was run, so the six
-spacing violations and the timing misses stand.
+No ECO was run, so the six spacing violations and the timing misses stand.
+
+5 Sign-off run
+==============
+
+``signoff run signoff/hyalite_rmw.toml -j 8`` was started on this layout and
+stopped after 29 minutes, before it had finished, because the session's time
+ran out. The checks that it finished are listed in the next table, in the
+tool's words; the others (drc, routing, rtl, goals, faults, levels, record)
+had not reported, so no verdict was given.
+
+============  ======  =========================================================
+Check         Result  Tool's figure
+============  ======  =========================================================
+lock          PASS    2 of 2 items
+size          PASS    2 of 2 items
+structure     PASS    7 of 7 items
+bench         PASS    15 of 15 items
+design        PASS    14 of 14 items
+crossings     PASS    8 of 8 items
+coverage      PASS    3 of 3 items
+equiv         PASS    6 of 6 items (final netlist against synthesis)
+mutants       OPEN    the listed tool row
+lvs           PASS    7 of 7 items
+placement     PASS    4 of 4 items
+grid          PASS    7 of 7 items
+power         PASS    6 of 6 items
+parasitics    PASS    3 of 3 items
+corners       PASS    11 of 11 items
+electrical    FAIL    0 of 13 items; 2,058 slew misses at SS, worst 1.768 ns
+slack         FAIL    28 of 36 items; setup func SS -64.9 ps, hold func FF -197.1 ps
+ir            FAIL    0 of 2 items; VDD 6.56%, VSS 5.15% (limit 3%)
+antenna       N/A     the kit has no antenna rules
+macros        PASS    15 of 15 items
+constrained   PASS    19 of 19 items
+exceptions    PASS    3 of 3 items
+sdc           PASS    23 of 23 items
+gatesim       PASS    18 of 18 items (synthesised and final netlists)
+clocks        FAIL    11 of 16 items; port skew 207 ps, clock slew 281 ps at TT
+============  ======  =========================================================
+
+The slack check's lines are::
+
+    fail setup/func/SS: -0.064934 ns (at least 0), u_decoder.phase2[0][57]$_DFF_P_/QN to
+         u_decoder.u_minima.g_word[6].bits[2]$_DFF_P_/D; 264 of 34891 endpoints miss, by 4.443 ns in all
+    fail hold/func/FF: -0.19706 ns (at least 0), u_encoder.u_syndrome.g_rotator[0].u_rotator.rotation[0]$_DFF_P_/QN
+         to u_encoder.u_stream.beat_last[0]$_SDFFE_PP0P_/SI; 2356 of 34844 endpoints miss, by 39.37 ns in all
+    fail hold/shift/FF: -0.19707 ns (at least 0), ...; 2727 of 34900 endpoints miss, by 52.15 ns in all
+    fail output_hold/shift/FF: -0.009651 ns (at least 0), cpl_tdata[10]$_DFF_P_/QN to cpl_tdata[10]
+
+The clocks check's worst lines are::
+
+    fail port_skew/func/SS/clk_core: 0.2071 ns (at most 0.05), u_encoder.queue_count[0]$_SDFF_PP0_/CLK
+         at 0.5796, mean 0.3725; 266 of 283 port registers over
+    fail slew/func/TT: 280.69 ps (at most 60), u_decoder.check_data[0][171]$_DFF_P_/CLK; 245 of 15869 pins over
+
+The slew misses sit behind cloned gates whose registers are spread along a
+line (``check_data`` over 185 um), which no tree below the gate now buffers.
+
+Hold also misses at SS and TT (-160.6 and -184.7 ps). Sign-off times the scan
+inputs in the functional mode too, as the flow does. The worst drop is at the
+Q macro ``u_decoder.u_q2`` on the south edge (41.3 mV on VDD), with the 12
+VDD and 13 VSS pin shapes on M9 as ideal sources. The supply stacks from M5
+to M8 were cut to three rows of cuts for global route, which adds via
+resistance, and the south row of macros is furthest from the mesh's pins;
+which of the two sets the drop has not been measured.

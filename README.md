@@ -31,14 +31,15 @@ side and the staging and dirty-line macros in the north band.
 | Page time at three iterations | 7,600 cycles or fewer | 7,488 cycles (W = 72, T = 288) | `signoff --only bench`, `bench_page_cycles` |
 | RTL line and branch coverage | 90% | 98.2% of lines, 97.3% of branches | `signoff` coverage, in CI |
 | Mutants | 85% and 70% | not judged: the tool's netlist fails the workload with no mutant on | `signoff/pending` |
-| Equivalence, structure, crossings, LVS | pass | pass on the routed layout | sign-off run of `full_pass_first` |
+| Equivalence, gate simulation, structure, crossings, LVS, grid, power, placement, macros, SDC | pass | pass on the routed layout | sign-off run of `full_pass_first` (stopped before DRC, routing and rtl reported) |
+| Clock slew and port skew | 60 ps at TT, 50 ps | 281 ps (245 pins), 207 ps (266 of 283 port registers) | same |
 | Starting utilization | 53% | 53.06% | `reports/2_floorplan.txt`, target `floorplan_outline` |
 | Aspect ratio | 1.2:1, wider than tall | 274.752 x 228.960 um (1.20) | same |
 | Cells | about 52,000 (plan) | 84,499 after synthesis, 99,664 after global route | `reports/synth_stat.txt`, global route log |
 | Scan chains | 16, one domain each | 16 (13 core, 2 fabric, 1 LLR); shift passes on the placed netlist, fails on 2 fabric chains of the routed one | `make scan-check-ci`, `tests/scan/run_scan.sh` |
 | Detailed route | no violation | 6 metal spacing violations | `reports/5_2_route_drc.rpt` |
-| Setup at SS, extracted | 0 ps or better | -64.9 ps clk_core, -6.0 ps clk_fab (TNS -4.4 ns) | `reports/6_final_timing.txt` (flow constraints) |
-| Hold at FF, extracted | 0 ps or better | -197.1 ps (TNS -52.5 ns) | same |
+| Setup at SS, extracted | 0 ps or better | -64.9 ps, 264 endpoints, TNS -4.4 ns (func) | sign-off run; flow gives the same |
+| Hold at FF, extracted | 0 ps or better | -197.1 ps, 2,356 endpoints (func), 2,727 (shift) | sign-off run |
 | Slew and capacitance | Liberty's limits | 2,066 misses, 1,208 on cloned gates' enables | `reports/6_final_electrical.txt` |
 | clk_core insertion and skew | 350 ps, 80 ps | 620 ps max (mean 402), 340 ps with OCV | target `clock_insertion` on the routed database |
 | clk_fab / clk_llr insertion and skew | 350 ps, 80 ps | 302 / 245 ps, 95 / 64 ps | same |
@@ -46,6 +47,7 @@ side and the staging and dirty-line macros in the north band.
 | Macro clock offset | about 40 ps early | 82 ps early to 123 ps late | target `clock_offsets` |
 | Hold buffers at FF | under 10% of cell area | 7.36%, hold not closed | target `hold_share` |
 | SLVT share | 35% or less | 0.80% | target `slvt_share` |
+| Static IR drop | 3% a rail | 6.56% VDD, 5.15% VSS | sign-off run of `full_pass_first` |
 | Four-state check | no unknown control output | pass | `make xcheck` |
 
 The cell count is 62% above the plan's estimate after synthesis. About
@@ -69,6 +71,9 @@ The list of misses stands in `signoff/pending`. The main ones are:
   into the minima, once the hold buffers were in. The `prg_tready` path had
   1 ps at placement; registering it behind a skid buffer is the first RTL
   change a timing report may call for.
+- Clocks check: port registers of clk_core up to 207 ps from the mean and
+  clock slew up to 281 ps at TT behind widely spread cloned gates.
+- IR drop: 6.56% on VDD and 5.15% on VSS at the south Q macros, against 3%.
 - Electrical: cloning added loads to the gates' enable and `scan_en` nets
   after placement repair, and no later stage repairs them (slews up to
   1.77 ns). The clock tree stage must run repair_design after cloning.
