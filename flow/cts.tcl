@@ -152,19 +152,25 @@ foreach inst [$block getInsts] {
 # gating function is unchanged.
 set clone_limit 24
 
-proc split_sinks {sinks limit} {
-    if {[llength $sinks] <= $limit} {
-        return [list $sinks]
-    }
+# A group of registers spread along a datapath was still up to 185 um wide
+# in run full_pass_first, and its gate, with no tree below it, gave 281 ps
+# of clock slew. A group is therefore also split while its width and height
+# add up to more than clone_span.
+set clone_span [expr {30.0 * [$block getDefUnits]}]
+
+proc split_sinks {sinks limit span} {
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && $width + $height <= $span)} {
+        return [list $sinks]
+    }
     set index [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -integer -index $index $sinks]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                   [split_sinks [lrange $sorted $half end] $limit]]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                   [split_sinks [lrange $sorted $half end] $limit $span]]
 }
 
 set clone_count 0
@@ -181,11 +187,14 @@ foreach inst [$block getInsts] {
             lappend sinks [list $iterm $x $y]
         }
     }
-    if {[llength $sinks] <= $clone_limit} {
+    if {![llength $sinks]} {
+        continue
+    }
+    set groups [split_sinks $sinks $clone_limit $clone_span]
+    if {[llength $groups] == 1} {
         continue
     }
     incr cloned_gates
-    set groups [split_sinks $sinks $clone_limit]
     set name [$inst getName]
     set first 1
     foreach group $groups {
@@ -490,14 +499,23 @@ set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 set register_mean [mean_register_arrival clk_core]
 
-# Each macro gets a buffer of its own at its clock pin. Its feed is a tree
-# net on the path up from the nearest leaf buffer. The first pick assumes
+# Each macro gets a buffer of its own, placed beside the driver of its feed,
+# a tree net on the path up from the nearest leaf buffer. In run
+# full_pass_first the buffers stood at the macro pins, and their stubs of up
+# to 150 um loaded the upper tree nets and delayed whole branches of
+# registers by about 100 ps. The buffer now drives that wire. The first pick assumes
 # 55 ps of buffer and wire; the second uses the delay measured on the first,
 # and takes the feed whose arrival lands nearest 40 ps ahead of the
 # registers. The early clock brings read data out sooner and gives the macro
 # inputs the 50 ps of hold that their Liberty asks for. run clock_tree_first
 # took one pick only, and its wire to far feeds left macros up to 97 ps late.
 set macro_offset  -40.0
+
+# A feed far up the tree left its buffer 230 um of wire to drive, and the
+# second pick, seeing the longer delay, chose a feed further up still. In a
+# trial the loader macros came 200 ps late at FF. Feeds are taken only
+# from drivers within macro_reach of the clock pin.
+set macro_reach [expr {60.0 * [$block getDefUnits]}]
 set macro_candidates {}
 foreach entry $macro_pins {
     set iterm [lindex $entry 0]
@@ -520,6 +538,10 @@ foreach entry $macro_pins {
     while {1} {
         set driver [[$net getFirstOutput] getInst]
         if {![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        if {[llength $candidates] && abs($driver_x - $x) + abs($driver_y - $y) > $macro_reach} {
             break
         }
         lappend candidates [list $net [get_property [get_pins [$driver getName]/Y] arrival_max_rise]]
@@ -551,7 +573,7 @@ foreach entry $macro_pins {
         continue
     }
     set feed [pick_feed [dict get $macro_candidates [$macro getName]] 55.0 $target]
-    lassign [$iterm getAvgXY] found x y
+    lassign [[[$feed getFirstOutput] getInst] getLocation] x y
     set index [dict size $macro_buffers]
     set buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] macro_clock_buffer_$index]
     set net [odb::dbNet_create $block macro_clock_$index]
@@ -579,9 +601,12 @@ foreach name [dict keys $macro_buffers] {
     if {$better ne $feed} {
         $feed_pin disconnect
         $feed_pin connect $better
+        lassign [[[$better getFirstOutput] getInst] getLocation] x y
+        $buffer setLocation $x $y
     }
 }
 unset_case_analysis [get_ports test_mode]
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Domain roots balanced for shift
@@ -644,6 +669,17 @@ foreach entry $macro_pins {
 close $report
 
 # ------------------------------------------------------------------------------
+# Signal nets of the copied gates
+# ------------------------------------------------------------------------------
+
+# The copies load the enable and scan_en nets that placement had repaired,
+# and in run full_pass_first 1,208 of their pins broke the slew limit, up
+# to 1.77 ns. repair_design leaves the clock nets alone.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Constraints on the built tree
 # ------------------------------------------------------------------------------
 
@@ -657,13 +693,18 @@ source $flow_sdc
 # ------------------------------------------------------------------------------
 
 repair_timing -setup -repair_tns 100 -verbose
-# Hold repair is capped at 5% of the instances in buffers. Past about 4,000
-# buffers each one took seconds, and most of the misses are crossings that
-# meet only on clk_scan, where the domains' trees stand up to 240 ps apart.
-# The cap ends the command with RSZ-0060, which is no failure of the stage.
+# Hold repair is capped at 5% of the instances in buffers, because past
+# about 4,000 buffers each one took seconds. The cap ends the command with
+# RSZ-0060, which is no failure of the stage. The macro inputs need 50 ps at
+# FF, where a BUFx2 gives 13 ps, so the HB delay cells, which the platform
+# bars with the other fractional sizes, are freed for this step only. HB4
+# gives 34 ps in 1.4 times the area.
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose} message]} {
     puts "hold repair stopped: $message"
 }
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -674,24 +715,23 @@ write_db $build_dir/4_1_cts.odb
 # Reports
 # ------------------------------------------------------------------------------
 
-# Setup at SS and hold at FF, by clock
+# Setup at SS and hold at FF. Worst slack by clock, and total negative slack
+# for the whole block, because summing every failing path of each clock took
+# 20 minutes here.
 set report [open $report_dir/4_cts_timing.txt w]
-puts $report "clock      setup_wns   setup_tns   hold_wns    hold_tns  (ps)"
+puts $report "clock      setup_wns    hold_wns  (ps)"
 foreach clock {clk_core clk_fab clk_llr clk_scan} {
     set line [format "%-8s" $clock]
     foreach side {max min} {
-        set paths [find_timing_paths -path_group $clock -path_delay $side \
-            -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
-        set tns 0.0
-        foreach path $paths {
-            set tns [expr {$tns + [sta::time_sta_ui [$path slack]]}]
-        }
         set worst [find_timing_paths -path_group $clock -path_delay $side -group_path_count 1]
         set worst [expr {[llength $worst] ? [sta::time_sta_ui [[lindex $worst 0] slack]] : 0.0}]
-        append line [format " %11.1f %11.1f" $worst $tns]
+        append line [format " %11.1f" $worst]
     }
     puts $report $line
 }
+puts $report ""
+puts $report [format "setup tns (SS)  %12.1f ps" [total_negative_slack -corner slow -max]]
+puts $report [format "hold tns (FF)   %12.1f ps" [total_negative_slack -corner fast -min]]
 
 # Hold buffers and threshold mix
 set hold_count 0

@@ -50,10 +50,14 @@ estimate_parasitics -global_routing
 # placement stage, because on routed parasitics it had not finished its
 # first pass over 93,000 nets in 11 minutes (run global_route_first).
 repair_timing -setup -repair_tns 100 -verbose
-# The buffer cap ends the command with RSZ-0060.
+# The buffer cap ends the command with RSZ-0060. The HB delay cells are
+# freed for hold repair only, as in the clock tree stage.
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 3 -verbose} message]} {
     puts "hold repair stopped: $message"
 }
+set_dont_use $hold_cells
 
 global_route -start_incremental
 detailed_placement
