@@ -499,8 +499,8 @@ the end of a codeword), a page loaded into an entry freed in the same cycle,
 a region released to an entry failing in the same cycle, and a region reused
 before its last read was taken. The models leave out data values,
 configuration, crossing delays other than the owed tags, and more than one
-reset of each kind in a run. ``model/murphi/README.rst`` gives each case step
-by step.
+reset of each kind in a run. Hyalite-RMW Protocol Models, section 5, gives
+each case step by step.
 
 7 Clocks, resets and test
 =========================
@@ -605,8 +605,10 @@ Die                    279.072          233.280          65,101.9
 The starting utilization is 53.06% and the core's aspect ratio 1.200.
 
 The decoder sits in the middle with its lane field between two walls of
-macros. Each wall is three columns, each an APP macro over its slot's check
-macro (126 um tall with halos), standing on the south part of the core. Slot
+macros. Each wall is three columns, each an APP macro 0.48 um above its
+slot's check macro (126.5 um tall without halos), standing on the south part
+of the core. The gap keeps the APP macro's lowest pin wire clear of the
+check macro below it. Slot
 A's wall is west of the lanes with its inner column's pins facing east, slot
 B's is east of them facing west, and each wall's two outer columns face each
 other across a shared channel. The six Q macros form a row across the south
@@ -621,8 +623,11 @@ edge where they meet it.
 9 Power
 =======
 
-Standard-cell rails run on M1 and M2, straps on M5 and M6 through the core
-and over the macros (which take their M4 pins), and a mesh on M8 and M9
-carries the block's supply pins. Signals use M7 and below. Static IR drop is
+Standard-cell rails run on M1 and M2, straps on M5, M6 and M7 at a 5.4 um
+pitch through the core and over the macros, and a mesh on M8 and M9 carries
+the block's supply pins. The macros take their M4 pins from M5 straps of
+their own at half the core pitch. M7's straps join M6 to M8 with many cuts,
+because the Q macro row on the south edge cannot be fed through the M5 to M8
+stacks alone. Signals use M7 and below. Static IR drop is
 3% a rail or less, with macro power of 2.0 mW per 256x128, 1.2 mW per 256x64
 and 1.4 mW per two-port 128x64.

@@ -97,7 +97,12 @@ set check_height  42.0
 set q_width       8.36
 set q_height      33.6
 set back_gap      [expr {2 * $macro_halo}]
-set column_height [expr {$app_height + $check_height}]
+
+# Abutted, the app macro's lowest pin lay at the check macro's top edge, and
+# routing left an M4 spacing violation there in each of the six columns (run
+# full_pass_first). The gap keeps the pin wire clear of the check macro.
+set stack_gap     0.48
+set column_height [expr {$app_height + $stack_gap + $check_height}]
 
 # R0 has the pins on the west edge, MY on the east edge.
 set placements {}
@@ -124,7 +129,7 @@ set lanes_east $b3
 foreach {slot columns orientations} [list a [list $a1 $a2 $a3] {MY R0 MY} b [list $b3 $b2 $b1] {R0 MY R0}] {
     foreach column {0 1 2} x $columns orientation $orientations {
         put u_decoder.u_check_${slot}$column $x 0.0 $orientation
-        put u_decoder.u_app_${slot}$column $x $check_height $orientation
+        put u_decoder.u_app_${slot}$column $x [expr {$check_height + $stack_gap}] $orientation
     }
 }
 

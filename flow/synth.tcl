@@ -63,6 +63,15 @@ setattr -unset init
 
 hierarchy -check -top $design
 
+# Register arrays become one row of flops a word here. Left to synth,
+# memory -nomap widened 13 arrays (phase1, phase2, the syndrome banks and
+# others) before mapping them, so a flop such as bank[1][254] held the RTL's
+# bank[7][62], and sign-off's rtl check paired registers of the same name
+# that hold different words (7,533 of 14,944 not proved).
+yosys proc
+memory_collect
+memory_map
+
 # ------------------------------------------------------------------------------
 # Generic synthesis, flat
 # ------------------------------------------------------------------------------

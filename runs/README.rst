@@ -33,13 +33,13 @@ start from the ``placement_units`` database. Hold WNS is the worst over the
 clocks at FF (clk_scan); clk_core alone is -121.4 ps after the tree. The
 global-route run stopped during repair, so its figures are before repair and
 no database was written. The records of the runs are
-``floorplan_first_netlist.rst``, ``placement_first_netlist.rst``,
-``clock_tree_first.rst``, ``global_route_first.rst`` and, for
-``placement_head``, section 2 below. The run
+Floorplan of the First Full Netlist, Placement of the First Full Netlist,
+Clock Tree of the First Placement, Global Route of the First Clock Tree and,
+for ``placement_head``, section 2 below. The run
 ``placement_units`` placed the RTL before the I/O fixes of commit b7a404c.
 The run ``full_pass_first`` starts from the placement of commit a107e9a
-(RTL of 295e92c) and is recorded in ``clock_tree_balanced.rst``,
-``global_route_balanced.rst`` and ``full_pass_first.rst``. Its final row is
+(RTL of 295e92c) and is recorded in Clock Trees with Balanced Clusters,
+Global Route after the Balanced Clock Trees and First Full Pass to GDS. Its final row is
 extracted (OpenRCX) and timed with the flow constraints; DRC there is the
 router's count. [2] With the filler fix of the commit after 84b2938.
 
@@ -76,6 +76,6 @@ into the cycle and fans out through the program stream's pop logic to all
 
 Registering ``prg_tready`` behind a small skid buffer in the encoder would
 take this path off the port. The next paths are the Q macro read into the
-phase 2 add of the decoder, which ``placement_first_netlist.rst`` records.
+phase 2 add of the decoder, which Placement of the First Full Netlist records.
 The picture of this run is ``placement_head.png``. The clock tree and
 routing have not been run on this database.

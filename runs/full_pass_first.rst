@@ -11,8 +11,8 @@ First Full Pass to GDS
 =========
 
 The run ``full_pass_first`` took the placement of commit a107e9a through the
-balanced clock trees (``clock_tree_balanced.rst``), global route
-(``global_route_balanced.rst``), detailed routing, fill, extraction and GDS
+balanced clock trees (Clock Trees with Balanced Clusters), global route
+(Global Route after the Balanced Clock Trees), detailed routing, fill, extraction and GDS
 with the flow of commit 84b2938 and the filler fix of the commit that adds
 this record. It is the first routed full-size layout of the block. Setup,
 hold and the electrical rules are not met, so the layout is not signed off.
@@ -64,7 +64,7 @@ No ECO was run, so the six spacing violations and the timing misses stand.
 ==============
 
 ``signoff run signoff/hyalite_rmw.toml -j 8 --record`` ran on this layout in
-46 minutes (signoff 1.6d) and wrote its figures to ``runs/signoff.csv``. A
+46 minutes (signoff 1.6d) and wrote its figures to the run table that the tool keeps in runs. A
 first run was stopped after 29 minutes and is superseded by this one. The
 tool's verdict was::
 
@@ -138,8 +138,17 @@ The routing and rtl lines are::
 Of the registers the rtl check did not prove, 1,234 differ (1,162 of them in
 the decoder lanes), 6,299 found no partner and 10 were undecided. The
 equivalence of the final netlist with the synthesised one and the gate
-simulation of both passed, so the difference lies between the RTL as the
-check reads it and the synthesised netlist.
+simulation of both passed. The cause is in synthesis: Yosys's memory pass
+widened 13 register arrays (phase1, phase2, the syndrome banks and others)
+before mapping them, so the flop named ``bank[1][254]`` holds the RTL's
+``bank[7][62]``, and the check pairs registers by name. The RTL and the
+synthesised netlist were simulated side by side (Verilator, workload,
+failures and stalls tests) with 1,664 register and macro-input bits sampled
+every cycle, mapped by the widening rule. Every bit matched once the
+power-up contents had cleared, about 1,100 cycles after the first decode.
+This is a simulation, not a proof. Synthesis now maps each array word by
+word before generic synthesis, which brings back 950 of the 970 missing
+names for 11 um2 of area.
 
 The slew misses sit behind cloned gates whose registers are spread along a
 line (``check_data`` over 185 um), which no tree below the gate buffers.

@@ -11,7 +11,7 @@ Global Route after the Balanced Clock Trees
 =========
 
 The run ``full_pass_first`` routed the clock tree database of
-``clock_tree_balanced.rst`` globally on M2 to M7 (clocks on M4 to M7), with
+Clock Trees with Balanced Clusters globally on M2 to M7 (clocks on M4 to M7), with
 30 congestion passes and an adjustment of 0.15. The stage repaired setup at
 SS, then hold at FF with a 10 ps margin and a cap of 3% of the instances,
 re-routed incrementally and wrote ``5_1_grt.odb``. It took 83 minutes on
