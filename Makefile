@@ -202,7 +202,7 @@ signoff: $(BUILD)/6_final.gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) targets || status=1; \
-	tests/scan/run_scan.sh $(BUILD)/6_final.odb $(BUILD)/reports/5_scan_chains.txt || status=1; \
+	tests/scan/run_scan.sh $(BUILD)/6_final.odb $(BUILD)/reports/5_scan_chains.txt $(BUILD)/6_final.spef || status=1; \
 	$(MAKE) xcheck || status=1; \
 	exit $$status
 

@@ -3,7 +3,7 @@
 // Scan shift through every chain of the stitched netlist
 // ------------------------------------------------------------------------------
 
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 module hyalite_scan_tb;
 
@@ -124,6 +124,39 @@ module hyalite_scan_tb;
   endfunction
 
   // ============================================================================
+  // Delays
+  // ============================================================================
+
+  // The cell models carry zero delays unless a delay table is given. Its
+  // early values are taken, the fast corner's view of a hold race.
+  string delay_file;
+  bit    timed;
+  int    annotate_failures = 0;
+
+  initial begin
+    timed = $value$plusargs("delays=%s", delay_file);
+    if (timed)
+      annotate_failures = $scan_annotate(delay_file, dut, "min");
+  end
+
+  // Time from a rising clk_scan to each change of scan_out
+  realtime scan_edge = 0.0;
+  realtime output_delay   [CHAINS];
+  int      output_changes [CHAINS];
+
+  always @(posedge clk_scan)
+    scan_edge = $realtime;
+
+  for (genvar chain = 0; chain < CHAINS; chain++) begin : g_output_delay
+    always @(scan_out[chain])
+      if (scan_edge > 0.0) begin
+        output_changes[chain]++;
+        if ($realtime - scan_edge > output_delay[chain])
+          output_delay[chain] = $realtime - scan_edge;
+      end
+  end
+
+  // ============================================================================
   // Shift
   // ============================================================================
 
@@ -180,10 +213,27 @@ module hyalite_scan_tb;
     end
 
     // Verdict
-    $display("SCAN chain  length  inverts  compared  mismatches");
+    $display("SCAN chain  length  inverts  compared  mismatches  clock_to_out_ps");
     for (int chain = 0; chain < CHAINS; chain++)
-      $display("SCAN %5d  %6d  %7d  %8d  %10d", chain, length[chain], inverts[chain],
-               compared[chain], mismatches[chain]);
+      $display("SCAN %5d  %6d  %7d  %8d  %10d  %15.1f", chain, length[chain], inverts[chain],
+               compared[chain], mismatches[chain], output_delay[chain] * 1000.0);
+
+    // Annotation
+    if (annotate_failures > 0) begin
+      $display("SCAN ERROR %0d lines of %s could not be annotated", annotate_failures, delay_file);
+      errors++;
+    end
+
+    // A timed run whose outputs still follow the clock in zero time had no
+    // delays applied.
+    if (timed)
+      for (int chain = 0; chain < CHAINS; chain++)
+        if (output_changes[chain] > 0 && output_delay[chain] <= 0.0) begin
+          $display("SCAN ERROR chain %0d: scan_out follows clk_scan in zero time, no delays were applied",
+                   chain);
+          errors++;
+        end
+
     if (errors > 0) begin
       $display("SCAN FAIL (%0d mismatches)", errors);
       $fatal(1);
