@@ -21,7 +21,7 @@ OPENROAD := openroad -no_init -exit
 # An object that matched nothing in the constraints is an error.
 UNMATCHED := STA-[0-9]+\] .*(not found|no valid objects)
 
-.PHONY: all ci ci-flow synth floorplan pdn scan place cts grt route eco final gds check-floorplan clean FORCE
+.PHONY: all ci ci-flow synth floorplan pdn scan place cts grt route final gds check-floorplan clean FORCE
 
 all: place
 
@@ -48,8 +48,7 @@ $(BUILD)/place.inputs:     flow/place.tcl flow/scan_trace.tcl $(FLOW_COMMON) $(S
 $(BUILD)/cts.inputs:       flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/5_place.odb
 $(BUILD)/grt.inputs:       flow/grt.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/4_1_cts.odb
 $(BUILD)/route.inputs:     flow/route.tcl $(FLOW_COMMON) $(BUILD)/5_1_grt.odb
-$(BUILD)/eco.inputs:       flow/eco.tcl flow/eco_route.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/5_2_route.odb
-$(BUILD)/final.inputs:     flow/finish.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/5_3_eco.odb
+$(BUILD)/final.inputs:     flow/finish.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/5_2_route.odb
 $(BUILD)/gds.inputs:       flow/gds.py $(BUILD)/6_final.def
 $(BUILD)/check.inputs:     flow/check_floorplan.tcl flow/scan_trace.tcl $(FLOW_COMMON) $(BUILD)/ci_placed.odb
 
@@ -65,7 +64,6 @@ place:     $(BUILD)/5_place.odb
 cts:       $(BUILD)/4_1_cts.odb
 grt:       $(BUILD)/5_1_grt.odb
 route:     $(BUILD)/5_2_route.odb
-eco:       $(BUILD)/5_3_eco.odb
 final:     $(BUILD)/6_final.odb
 gds:       $(BUILD)/6_final.gds
 
@@ -110,13 +108,6 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/grt.inputs
 $(BUILD)/5_2_route.odb: $(BUILD)/route.inputs
 	$(OPENROAD) flow/route.tcl > $(LOGS)/5_2_route.log 2>&1 \
 	    || (tail -20 $(LOGS)/5_2_route.log; exit 1)
-
-$(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs
-	$(OPENROAD) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 \
-	    || (tail -20 $(LOGS)/5_3_eco.log; exit 1)
-	@grep "^eco " $(LOGS)/5_3_eco.log
-	$(OPENROAD) flow/eco_route.tcl > $(LOGS)/5_3_eco_route.log 2>&1 \
-	    || (tail -20 $(LOGS)/5_3_eco_route.log; exit 1)
 
 # The DEF and the netlist come with the final database.
 $(BUILD)/6_final.odb: $(BUILD)/final.inputs

@@ -354,7 +354,10 @@ are listed in the next table.
        (about 25 um) and a load limit, and gates of any size are cloned when
        their registers exceed it. Step 4 balances on each cluster's earliest
        and latest register as well as its mean.
-     - open
+     - In part. The clock tree stage now splits the registers of any gate
+       while they number more than 24 or their width and height add up to
+       more than 30 um (run ``full_pass_second``). Step 4 still balances on
+       cluster means only.
    * - 6
      - The clock table in section 7.1 gives setup uncertainty only and none
        for ``clk_scan``. Constraints written from it time hold at FF without
@@ -368,7 +371,10 @@ No fault was shown in the function of the cloned gates. Every copy takes the
 original's clock, enable and ``scan_en`` nets, and its clock pin now arrives
 later than that of the old gate at the head of its own tree, which gives the
 enable path more time. The larger enable net, which reaches every copy, was
-not shown to fail. The SLVT clock buffers come to about 2% of the cells, well
+not shown to fail in the review, but it did fail on the routed layout of run
+``full_pass_first``: 1,208 enable and ``scan_en`` pins of the copies broke
+the slew limit, because no repair ran after cloning. The clock tree stage
+now runs repair_design after the tree. The SLVT clock buffers come to about 2% of the cells, well
 inside the 35% cap. Gating at the leaves leaves more of the tree running
 while banks are idle, but the requirements set no clock power figure, and no
 IR-drop case could be shown from the plan.

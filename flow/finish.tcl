@@ -5,7 +5,7 @@
 
 source flow/platform.tcl
 
-read_db $build_dir/5_3_eco.odb
+read_db $build_dir/5_2_route.odb
 
 define_corners slow fast
 foreach lib $liberty_files {

@@ -26,6 +26,9 @@ global_route_first       3ccb287         global rt.   -341.1 ps       -79   -221
 full_pass_first          84b2938         clock tree   -0.1 ps         0     -74.6     .         .    12,858 um2 (cells)
 full_pass_first          84b2938         global rt.   -66.8 ps        -6.2  -182.0    0         .    13,528 um2 (cells)
 full_pass_first          84b2938 [2]     final        -64.9 ps        -4.4  -197.1    .         6    35,005 um2 (design area, 56%)
+full_pass_second         96b0a4b         clock tree   -9.4 ps         -0.2  -41.6     .         .    13,792 um2 (cells)
+full_pass_second         96b0a4b         global rt.   -175.1 ps       -3.0  +0.9      0         .    14,022 um2 (cells)
+full_pass_second         96b0a4b         final        -199.9 ps       -4.9  -9.4      .         0    14,022 um2 (cells)
 =======================  ==============  ===========  ==============  ====  ========  ========  ===  ==============================
 
 TNS is in ns for the global-route runs. The clock-tree and global-route runs
@@ -41,7 +44,9 @@ The run ``full_pass_first`` starts from the placement of commit a107e9a
 (RTL of 295e92c) and is recorded in Clock Trees with Balanced Clusters,
 Global Route after the Balanced Clock Trees and First Full Pass to GDS. Its final row is
 extracted (OpenRCX) and timed with the flow constraints; DRC there is the
-router's count. [2] With the filler fix of the commit after 84b2938.
+router's count. [2] With the filler fix of the commit after 84b2938. The run
+``full_pass_second`` starts from synthesis (RTL of 295e92c) and is recorded
+in Second Full Pass to GDS; its clock-tree and global-route TNS are in ns.
 
 2 Placement at the landed RTL
 =============================
