@@ -233,9 +233,21 @@ static PLI_INT32 annotate_call(PLI_BYTE8 *user_data)
                 if (!read_values(fields + 7, pick_max, values, given))
                     continue;
                 vpiHandle driver_cell = strcmp(fields[1], "-") == 0 ? scope : find_cell(fields[1]);
-                vpiHandle load_cell = find_cell(fields[4]);
                 vpiHandle driver = driver_cell ? find_port(driver_cell, fields[2], fields[3]) : NULL;
-                vpiHandle load = load_cell ? find_port(load_cell, fields[5], fields[6]) : NULL;
+                vpiHandle load = NULL;
+                if (strcmp(fields[6], "-") == 0) {
+                    vpiHandle load_cell = find_cell(fields[4]);
+                    load = load_cell ? find_port(load_cell, fields[5], "-") : NULL;
+                } else {
+                    /* Icarus puts a wire to a bus bit in front of another load of
+                     * the driver. write_sdf.tcl leads each such bit through a
+                     * scan_port_bit cell named after it, and the delay goes on
+                     * the input of that cell instead. */
+                    char lead_name[2048];
+                    vpiHandle lead = find_cell(pin_text(lead_name, sizeof lead_name, fields + 4));
+                    if (lead && strcmp(vpi_get_str(vpiDefName, lead), "scan_port_bit") == 0)
+                        load = find_port(lead, "A", "-");
+                }
                 vpiHandle wire = driver && load ? vpi_handle_multi(vpiInterModPath, driver, load) : NULL;
                 if (wire) {
                     put_delays(wire, values, given);

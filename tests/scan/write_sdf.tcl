@@ -52,6 +52,109 @@ write_verilog -remove_cells $physical_cells $::env(SCAN_NETLIST)
 write_sdf -divider . -digits 3 -no_timestamp $::env(SCAN_SDF)
 
 # ------------------------------------------------------------------------------
+# Macro input bus bits
+# ------------------------------------------------------------------------------
+
+# Icarus 13 puts the delay of a wire to a bit of a vector port in front of
+# the first load in its driver's fanout, which is mostly another load, so
+# the delay lands on the wrong pin or the next wire cannot be inserted. Each
+# bit of a macro input bus is therefore led through a zero-delay
+# scan_port_bit cell named after the bit, and scan_annotate.c puts the
+# wire's delay on the input of that cell.
+set stream [open $::env(SCAN_NETLIST)]
+set netlist [read $stream]
+close $stream
+
+proc verilog_name {name} {
+    if {[regexp {^[A-Za-z_][A-Za-z0-9_$]*$} $name]} {
+        return $name
+    }
+    return "\\$name "
+}
+
+proc bare_name {name} {
+    return [string trim [string map {\\ ""} $name]]
+}
+
+set edits {}
+set port_bits 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    set name [bare_name [$inst getName]]
+
+    # Input buses and their nets
+    set widths [dict create]
+    set nets [dict create]
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] ne "INPUT" || ![regexp {^(\w+)\[(\d+)\]$} [$mterm getName] -> port bit]} {
+            continue
+        }
+        if {![dict exists $widths $port] || [dict get $widths $port] <= $bit} {
+            dict set widths $port [expr {$bit + 1}]
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            dict set nets $port $bit [$net getName]
+        }
+    }
+    if {[dict size $nets] == 0} {
+        continue
+    }
+
+    set start [string first " [$master getName] [verilog_name $name] (" $netlist]
+    if {$start < 0} {
+        error "no instance statement for $name in the netlist"
+    }
+    set end [expr {[string first ");\n" $netlist $start] + 2}]
+    set statement [string range $netlist $start $end]
+    set leads ""
+    foreach port [dict keys $nets] {
+        if {[string first "\\$name.$port\[" $netlist] >= 0} {
+            error "$name.$port\[ is already a name in the netlist"
+        }
+        set pattern [string map [list PORT $port] {\.PORT\(\{([^\}]*)\}\)}]
+        if {![regexp $pattern $statement connection elements]} {
+            error "no concatenation on $name/$port in the netlist"
+        }
+        set elements [split $elements ,]
+        set width [dict get $widths $port]
+        if {[llength $elements] != $width} {
+            error "$name/$port has [llength $elements] bits in the netlist, $width in the database"
+        }
+
+        # Bits, most significant first
+        set connected {}
+        for {set position 0} {$position < $width} {incr position} {
+            set source [string trim [lindex $elements $position]]
+            if {[string index $source 0] eq "\\"} {
+                append source " "
+            }
+            set bit [expr {$width - 1 - $position}]
+            if {![dict exists $nets $port $bit]} {
+                lappend connected $source
+                continue
+            }
+            if {[bare_name $source] ne [bare_name [dict get $nets $port $bit]]} {
+                error "$name/$port\[$bit\] is on $source in the netlist, [dict get $nets $port $bit] in the database"
+            }
+            set wire [verilog_name "$name.$port\[$bit\].bit"]
+            append leads " wire $wire;\n"
+            append leads " scan_port_bit [verilog_name "$name.$port\[$bit\]"] (.A($source),\n    .Y($wire));\n"
+            lappend connected $wire
+            incr port_bits
+        }
+        set statement [string map [list $connection ".${port}(\{[join $connected ",\n    "]\})"] $statement]
+    }
+    lappend edits [string range $netlist $start $end] "\n$leads$statement"
+}
+set netlist [string map $edits $netlist]
+puts "netlist: $port_bits macro input bus bits led through scan_port_bit"
+
+# ------------------------------------------------------------------------------
 # Input bits with several loads
 # ------------------------------------------------------------------------------
 
@@ -59,10 +162,6 @@ write_sdf -divider . -digits 3 -no_timestamp $::env(SCAN_SDF)
 # select, and vpi_handle_multi only searches the one it meets first, so all
 # other loads of that bit cannot be annotated. Each such bit is led to its
 # loads through one scalar wire, and the SDF still names it as the port bit.
-set stream [open $::env(SCAN_NETLIST)]
-set netlist [read $stream]
-close $stream
-
 set edits {}
 set assignments {}
 set split_bits 0
@@ -94,6 +193,7 @@ set end [string last "endmodule" $netlist]
 set netlist "[string map $edits [string range $netlist 0 $end-1]]$assignments[string range $netlist $end end]"
 set stream [open $::env(SCAN_NETLIST) w]
 puts -nonewline $stream $netlist
+puts $stream "\nmodule scan_port_bit (A,\n    Y);\n input A;\n output Y;\n\n assign Y = A;\nendmodule"
 close $stream
 puts "netlist: $split_bits input bits with several loads led through a wire"
 
