@@ -16,9 +16,11 @@ The controller places it four times, one instance for each group of four
 NAND channels (Hyalite-RMW Specification, section 1). The block is not
 signed off, and the open items are listed in section 8.
 
-Figures are from run full_pass_second unless a row says otherwise. The
-hand-off views (LEF abstract, Liberty at SS, TT and FF, and constraints for
-each mode and corner) were built from the same layout.
+Figures are from run full_pass_fourth unless a row says otherwise. That run
+took the RTL of commit 911e378 through the flow of commit df42f35 (Fourth
+Full Pass, section 1). The hand-off views (LEF abstract, Liberty at SS, TT
+and FF, and constraints for each mode and corner) were built from the same
+layout.
 
 1.1 Outline
 -----------
@@ -193,10 +195,10 @@ its early and late arrival.
 =============  ========  ========  ========  ========  ========  ========
 Clock          SS min    SS mean   SS max    FF min    FF mean   FF max
 =============  ========  ========  ========  ========  ========  ========
-``clk_core``   279.5     345.2     488.1     191.7     228.1     375.6
-``clk_fab``    201.9     240.7     268.6     118.1     142.7     165.5
-``clk_llr``    182.6     211.8     232.9     112.8     132.0     156.7
-``clk_scan``   403.0     498.7     635.2     248.3     332.2     484.3
+``clk_core``   251.3     345.8     431.8     178.1     240.4     311.8
+``clk_fab``    183.4     230.8     284.8     112.9     145.1     195.6
+``clk_llr``    162.6     184.6     199.5     105.8     118.2     131.6
+``clk_scan``   355.0     470.6     538.2     230.3     319.0     390.7
 =============  ========  ========  ========  ========  ========  ========
 
 All values are in ps. The port budgets of section 4 are set against the
@@ -210,16 +212,16 @@ register, which the next table lists in ps.
 =============  ========  ========  ========  ========
 Clock          SS early  SS late   FF early  FF late
 =============  ========  ========  ========  ========
-``clk_core``   313.1     377.3     211.5     244.8
-``clk_fab``    214.4     267.1     128.5     156.9
-``clk_llr``    190.6     233.0     122.2     142.0
-``clk_scan``   474.3     540.7     318.8     361.3
+``clk_core``   320.9     370.7     220.0     260.8
+``clk_fab``    211.1     249.7     130.3     160.0
+``clk_llr``    169.4     199.8     107.7     128.6
+``clk_scan``   441.4     503.7     302.8     343.7
 =============  ========  ========  ========  ========
 
-For ``clk_scan`` the views' register sits 8.8 ps (SS) and 7.9 ps (FF)
+For ``clk_scan`` the views' register sits 1.9 ps (SS) and 4.3 ps (FF)
 after the sign-off's mean. The project's own target measures ``clk_core``
 at SS with the derates of the constraints, over registers and macros, and
-finds 273.5 ps to 520.4 ps with a late mean of 371.3 ps.
+finds 244.7 ps to 459.3 ps with a late mean of 372.6 ps.
 
 3.3 Program-port registers
 --------------------------
@@ -232,12 +234,12 @@ project's clock insertion target with the early and late derates.
 =====================  =========  =============  ============  ======
 Registers              Count      Earliest (ps)  Latest (ps)   Result
 =====================  =========  =============  ============  ======
-Program outputs        148        305.7          484.9         fail
-Behind ``prg_tready``  267        318.8          491.5         fail
+Program outputs        148        297.4          414.7         fail
+Behind ``prg_tready``  267        297.4          414.7         fail
 =====================  =========  =============  ============  ======
 
-Every register meets the lower bound, and the latest misses the upper
-bound by 141.5 ps.
+Every register meets the lower bound, and the latest (``prg_tlast``)
+misses the upper bound by 64.7 ps.
 
 3.4 Skew bars
 -------------
@@ -249,21 +251,22 @@ of the period. Domain skew and insertion are the project's targets at SS.
 =======================  =============  ==========  =============  ======
 Bar                      Clock          Limit (ps)  Measured (ps)  Result
 =======================  =============  ==========  =============  ======
-Port skew                ``clk_core``   50          107.6          fail
-Port skew                ``clk_fab``    62.5        21.2           pass
-Port skew                ``clk_llr``    125         15.4           pass
-Port skew                ``clk_scan``   500         114.5          pass
-Domain skew              ``clk_core``   80          200.8          fail
-Domain skew              ``clk_fab``    80          90.1           fail
-Domain skew              ``clk_llr``    80          70.8           pass
-Insertion                ``clk_core``   350         520.4          fail
-Insertion                ``clk_fab``    350         288.9          pass
-Insertion                ``clk_llr``    350         250.8          pass
-Clock slew at TT         all            60          100.2          fail
+Port skew                ``clk_core``   50          43.1           pass
+Port skew                ``clk_fab``    62.5        43.0           pass
+Port skew                ``clk_llr``    125         15.2           pass
+Port skew                ``clk_scan``   500         74.4           pass
+Domain skew              ``clk_core``   80          214.6          fail
+Domain skew              ``clk_fab``    80          124.8          fail
+Domain skew              ``clk_llr``    80          54.8           pass
+Insertion                ``clk_core``   350         459.3          fail
+Insertion                ``clk_fab``    350         304.7          pass
+Insertion                ``clk_llr``    350         214.2          pass
+Clock slew at TT         all            60          71.9           fail
 =======================  =============  ==========  =============  ======
 
-Of the 283 port registers of ``clk_core``, 260 stand more than 50 ps from
-the mean. The slew miss is a single clock pin (``u_ingress.read_buffer``).
+All 283 port registers of ``clk_core`` stand within 50 ps of the mean, the
+farthest being ``prg_tlast``. The slew miss is a single clock pin
+(``u_ingress.read_buffer``).
 
 4 Port timing
 =============
@@ -310,26 +313,27 @@ period. Reset pins have no hold check.
 4.2 Slack
 ---------
 
-The worst slack of each interface in the sign-off run is given in the next
-table for func mode. Values are in ps. The port named is the worst for
-setup, followed by the worst for hold at FF where the two differ.
+The worst slack of each interface on the final layout, timed as in
+sign-off, is given in the next table for func mode. Values are in ps. The
+port named is the worst for setup, followed by the worst for hold at FF
+where the two differ.
 
 =======================  =========  =========  =========  =========  ===================
 Interface                Setup SS   Setup FF   Hold SS    Hold FF    Worst port
 =======================  =========  =========  =========  =========  ===================
-Fabric stream in         33.7       275.5      47.3       12.4       ``fab_in_tdata[0]``,
-                                                                     ``fab_in_tdata[124]``
-Completion ready in      154.4      335.3      84.7       31.1       ``cpl_tready``
-Fabric ready out         352.9      437.2      151.7      78.4       ``fab_in_tready``
-Completions out          333.2      431.8      107.6      51.2       ``cpl_tvalid``,
-                                                                     ``cpl_tdata[6]``
-LLR stream in            902.3      1,120.1    50.1       18.8       ``llr_tvalid``,
-                                                                     ``llr_tdata[0]``
-LLR ready out            1,108.7    1,220.5    196.5      95.0       ``llr_tready``
-Program out              205.7      338.7      179.2      115.3      ``prg_tuser[6]``,
-                                                                     ``prg_tuser[7]``
-Program ready in         71.5       262.9      111.7      28.4       ``prg_tready``
-Resets (maximum delay)   226.9      493.5      none       none       ``rst_core_n``
+Fabric stream in         30.0       263.8      36.6       4.0        ``fab_in_tdata[5]``,
+                                                                     ``fab_in_tdata[56]``
+Completion ready in      109.5      306.2      124.0      49.9       ``cpl_tready``
+Fabric ready out         357.5      449.3      137.2      69.3       ``fab_in_tready``
+Completions out          325.8      440.4      124.4      58.3       ``cpl_tdata[5]``,
+                                                                     ``cpl_tdata[21]``
+LLR stream in            1,017.9    1,171.3    60.8       15.6       ``llr_tvalid``,
+                                                                     ``llr_tdata[18]``
+LLR ready out            1,158.9    1,246.7    135.9      73.6       ``llr_tready``
+Program out              220.7      365.4      83.6       46.5       ``prg_tuser[9]``,
+                                                                     ``prg_tdata[95]``
+Program ready in         12.4       260.8      95.4       24.2       ``prg_tready``
+Resets (maximum delay)   341.5      551.7      none       none       ``rst_core_n``
 =======================  =========  =========  =========  =========  ===================
 
 The worst slack of each group in shift mode is given in the next table, in
@@ -338,39 +342,41 @@ ps, with the ports named in the same way.
 =======================  =========  =========  =========  =========  ===================
 Ports                    Setup SS   Setup FF   Hold SS    Hold FF    Worst port
 =======================  =========  =========  =========  =========  ===================
-Functional inputs        5,342.7    5,579.0    44.8       8.3        ``fab_in_tdata[0]``,
-                                                                     ``prg_tready``
-Functional outputs       5,522.5    5,656.9    64.5       -2.1       ``prg_tuser[6]``,
-                                                                     ``cpl_tdata[6]``
-``scan_in``              5,128.6    5,519.2    26.3       6.9        ``scan_in[3]``,
-                                                                     ``scan_in[15]``
-``scan_out``             5,524.5    5,625.9    104.7      53.3       ``scan_out[9]``,
+Functional inputs        5,331.8    5,573.4    39.5       8.6        ``prg_tready``
+Functional outputs       5,545.3    5,682.0    90.4       11.3       ``prg_tuser[9]``,
+                                                                     ``cpl_tdata[21]``
+``scan_in``              5,143.7    5,491.3    -9.3       18.0       ``scan_in[3]``,
+                                                                     ``scan_in[0]``
+``scan_out``             5,589.0    5,679.5    114.6      60.4       ``scan_out[10]``,
                                                                      ``scan_out[1]``
-Resets (maximum delay)   70.2       385.3      none       none       ``rst_core_n``
+Resets (maximum delay)   207.9      472.0      none       none       ``rst_core_n``
 =======================  =========  =========  =========  =========  ===================
 
-Output hold in shift mode at FF misses by up to 2.1 ps on 4 ``cpl_tdata``
-ports (3.3 ps in all). Every other port slack is positive at both corners.
+Hold at ``scan_in[0]`` misses by 9.3 ps at SS in shift mode, because the
+pin drives the scan input of the first flop of chain 0
+(``u_loader.u_input.spare_data[5]``) with no buffer between. Every other
+port slack is positive at both corners.
 
 4.3 Accuracy of the views
 -------------------------
 
 Timed through the Liberty views, the ports read more optimistic than the
-block itself. The read-back of the views against the block gives the
-largest differences in the next table, in ps.
+block itself. The next table gives the largest amount, in ps, by which the
+slack of a data port read through the views exceeds its slack in the block,
+timed as in section 4.2.
 
 =====  ======  ===========  ===========  =====================
 Mode   Corner  Setup        Hold         Worst hold port
 =====  ======  ===========  ===========  =====================
-func   SS      41.6         82.1         ``prg_tdata[75]``
-func   TT      24.2         59.6         ``prg_tdata[75]``
-func   FF      19.7         46.4         ``prg_tdata[75]``
-shift  SS      88.0         59.2         ``cpl_tvalid``
-shift  TT      52.3         43.9         ``scan_in[9]``
-shift  FF      33.8         39.4         ``scan_in[9]``
+func   SS      39.1         76.7         ``prg_tdata[82]``
+func   TT      28.4         54.8         ``prg_tdata[82]``
+func   FF      25.2         42.8         ``prg_tdata[82]``
+shift  SS      86.4         70.8         ``prg_tdata[82]``
+shift  TT      46.8         51.7         ``prg_tdata[82]``
+shift  FF      31.2         41.1         ``scan_in[9]``
 =====  ======  ===========  ===========  =====================
 
-The top must keep this margin at the ports of each corner, about 46 ps of
+The top must keep this margin at the ports of each corner, about 43 ps of
 hold at FF in func mode, or time the block flat. The maximum delay of the
 reset pins is not represented in the Liberty model, so the top's timing
 through the views does not check it. The block meets it with the slack of
@@ -433,15 +439,15 @@ Domain     Clock          Chains                           Flops a chain
 =========  =============  ===============================  ===============
 LLR        ``clk_llr``    0                                716
 fabric     ``clk_fab``    2, 5                             954, 953
-core       ``clk_core``   1, 3, 4, 6, 7, 8, 10 to 15       1,020
+core       ``clk_core``   1, 3, 4, 6, 7, 8, 10 to 15       1,019
 core       ``clk_core``   9                                1,013
 =========  =============  ===============================  ===============
 
-The chains hold 15,876 flops. The longest chain takes 1,020 shift cycles,
-10.2 us at 100 MHz. The kit's scan flop has only an inverted output, so the
-data is inverted at every stage, and the odd-length chains 5 and 9 return
-it complemented. Each ``scan_out`` is gated by ``scan_en`` and stays low in
-func mode.
+The chains hold 15,864 flops. The longest chain takes 1,019 shift cycles,
+10.19 us at 100 MHz. The kit's scan flop has only an inverted output, so the
+data is inverted at every stage, and every chain of odd length (all but
+chains 0 and 2) returns it complemented. Each ``scan_out`` is gated by
+``scan_en`` and stays low in func mode.
 
 The test pins are used as follows. ``test_mode`` is static and, when high,
 selects ``clk_scan`` at the root of every domain. ``scan_en`` enables shift
@@ -451,8 +457,8 @@ the tester must let it settle before the next ``clk_scan`` edge.
 
 The timed shift simulation of the routed netlist (FF delays) shifted 64
 bits through every chain with no mismatch. The run still reports a failure,
-because 7 wires of the delay table were not annotated (Second Full Pass to
-GDS, section 7).
+because 3 of the 239,791 wires of the delay table could not be annotated
+(Fourth Full Pass, section 6).
 
 7 Power and IR drop
 ===================
@@ -466,30 +472,31 @@ Liberty.
 Group                      Power (mW)
 =========================  ===========
 Macros                     119.8
-Combinational cells        13.4
-Clock network              10.3
+Combinational cells        13.5
+Clock network              10.2
 Sequential cells           7.8
-Total                      151.3
+Total                      151.2
 =========================  ===========
 
-Leakage is 4.2 mW of the total. An instance draws about 240 mA at 0.63 V,
+Leakage is 4.1 mW of the total. An instance draws about 240 mA at 0.63 V,
 and the four instances together about 605 mW.
 
 The static IR drop of the block is given in the next table, with ideal
-supplies at the M9 pin stripes. The requirement is 3% a rail in all, and
+supplies at the M9 pin stripes. The drops rest on the power above and are
+estimates for the same reason. The requirement is 3% a rail in all, and
 the drops of the block and the top add, so the top is left 3% less the
 block's own drop.
 
 =====  ==========  =========  ========================================  ==================
 Rail   Drop (%)    Drop (mV)  Worst at                                  Left for the top
 =====  ==========  =========  ========================================  ==================
-VDD    1.88        11.8       ``clkbuf_4_11_0_core_clock``              1.12% (7.1 mV)
-                              (252.72, 85.59 um)
-VSS    3.38        21.3       ``u_clock_core_trunk12650``               none
+VDD    1.66        10.44      ``macro_clock_buffer_10``                 1.34% (8.46 mV)
+                              (252.72, 65.07 um)
+VSS    3.99        25.15      ``u_clock_core_trunk12549``               none
                               (275.724, 116.64 um)
 =====  ==========  =========  ========================================  ==================
 
-VSS exceeds its share by 0.38% (2.4 mV) inside the block alone, at the
+VSS exceeds its share by 0.99% (6.25 mV) inside the block alone, at the
 ``clk_core`` trunk buffer beside the clock port on the east edge. The top
 has no VSS budget left at that instance until the block is repaired.
 
@@ -497,37 +504,49 @@ has no VSS budget left at that instance until the block is repaired.
 ==================
 
 The block is not signed off. The sign-off run on this layout gave
-``SIGNOFF FAIL``, and the mutants check stays open on its tool row, because
-the workload fails on the tool's own netlist of the RTL with no mutant
-applied. The open rows of the sign-off's pending list are the following.
+``SIGNOFF FAIL`` with 24 checks passing. Every register of the RTL is now
+proved or settled, and the rtl check failed only because its pending row
+had nothing left to cover (the row has since been removed). The record
+check failed because setup moved from the recorded figure. The open rows
+of the sign-off's pending list are the following.
 
-- Slack. Setup misses by 199.9 ps at SS on 168 endpoints (TNS -4.9 ns).
-  The paths start at check macro ``u_check_a0``, clocked 117 ps after its
-  capture flops, and pass two buffers with about 300 ps of wire each, left
-  by the reroute after the hold repair at global route. Hold misses by
-  9.4 ps at FF on 4 endpoints, and output hold by 2.1 ps on 4 ``cpl_tdata``
-  ports. The ECO stage that repaired them on extracted parasitics could not
-  route its changes within the machine's memory and was taken out of the
-  flow.
-- Electrical. There are 834 slew and 26 capacitance misses at SS, most at
-  HB4 hold buffers that drive long wires (worst ``hold25055/Y`` at
-  0.868 ns). The ECO that fixed 504 of them could not be routed.
-- IR drop. VDD passes, and VSS drops 3.38% against 3% at the ``clk_core``
-  trunk buffer (``u_clock_core_trunk12650``, a BUFx24 beside the clock
-  port), where the grid was not strengthened. The Q macro row now passes.
-- Clocks. The ``clk_core`` port registers stand up to 108 ps from the mean,
-  and 260 of 283 are more than 50 ps away, because the cluster balance aims
-  at the domain median without a port window. One clock pin
-  (``u_ingress.read_buffer``) has 100 ps of slew at TT.
-- RTL match. Six registers (``u_decoder.rotation[0][0]`` to ``[5]``) are
-  not proved, because synthesis turns the two constant rotation tables into
-  ROMs, merges the address flops into their read ports and rebuilds them as
-  12 flops after the lookup. A synthesis that keeps the read flops passed
-  the check, but has not been taken through a routed layout.
+- Slack. Setup misses by 225.6 ps at SS on 135 endpoints (TNS -5.2 ns).
+  The figure is an estimate, because the paths start at the read data of
+  check macro ``u_check_a0``. The macro stands in the south-west corner and
+  is clocked about 100 ps after its capture registers, and its data passes
+  gates at the south-east corner and 222 um of wire back to the minima
+  registers in the middle. Hold misses by 2.3 ps at FF on 4 endpoints
+  (``u_loader.head_tag`` to ``page_query_tag``) and at ``scan_in[0]`` in
+  shift mode (section 4.2). The ECO stage, which repaired such misses on
+  the layout of run full_pass_second, was not run on this layout, because
+  its detailed route grows past 20 GB.
+- Electrical. There are 1,262 slew and 15 capacitance misses at SS, the
+  worst 0.918 ns at the D pins of the minima registers
+  (``u_decoder.u_minima.g_word[*].bits[50]``) behind long wires. 26 ports
+  meet logic with no buffer between: the 16 ``scan_out`` gates,
+  ``scan_in[0]``, ``rst_fab_n``, ``rst_llr_n``, ``prg_tready``,
+  ``fab_in_tuser``, ``fab_in_tvalid`` and ``fab_in_tdata[6:3]``.
+- IR drop. VSS exceeds 3% at the ``clk_core`` trunk buffer
+  (``u_clock_core_trunk12549``, a BUFx24 beside the clock port). The
+  buffer and the clock mux stand in the channel between the halos of the
+  APP_B2 and MERGED macros, where the core grid's M5 straps are cut, so
+  their rails reach the grid only at the channel's ends.
+- Clocks. One clock pin misses the slew limit at TT (section 3.4). The
+  project's targets miss on ``clk_core`` insertion and skew, ``clk_fab``
+  skew and the program-port window (sections 3.3 and 3.4), and the macro
+  clock offsets span -65.3 ps to +66.9 ps from the mean against -80 ps to
+  -40 ps. The late tail of ``clk_core`` hangs behind clock gates whose tree
+  nets lie too far for the gate move and the cluster balance (Fourth Full
+  Pass, section 3).
 - Planted fault ``slow_llr_branch``. It cannot be judged until the clock
-  insertion target passes on a clean copy of this layout. By hand it adds
-  ``clk_llr`` skew (70.8 ps to 156.4 ps) to the failed targets.
+  insertion target passes on a clean copy of this layout. By hand, on the
+  layout of run full_pass_second, it adds ``clk_llr`` skew (70.8 ps to
+  156.4 ps) to the failed targets.
 - Planted fault ``late_macro_clock``. It cannot be judged until the macro
-  clock offset table passes on a clean copy (22 macro clock pins and the
-  program-port registers are past the 350 ps cap). By hand it takes
-  ``u_decoder.u_q5.u_macro/rclk`` from 311.5 ps to 813.1 ps.
+  clock offset table passes on a clean copy (26 of 29 macro clock pins and
+  the program-port registers are past the 350 ps cap). By hand, on the
+  layout of run full_pass_second, it takes ``u_decoder.u_q5.u_macro/rclk``
+  from 311.5 ps to 813.1 ps.
+- Planted fault ``wide_hold_buffers``. It cannot be judged until the
+  hold-buffer share passes on a clean copy. Hold buffers take 10.19% of the
+  cell area (14,071 buffers) against 10%.
