@@ -455,10 +455,12 @@ in every scan flop and opens every clock gate. Because ``scan_en`` is held
 by case analysis in both sign-off modes, its switching is not timed, and
 the tester must let it settle before the next ``clk_scan`` edge.
 
-The timed shift simulation of the routed netlist (FF delays) shifted 64
-bits through every chain with no mismatch. The run still reports a failure,
-because 3 of the 239,791 wires of the delay table could not be annotated
-(Fourth Full Pass, section 6).
+The timed shift simulation of the routed netlist (FF delays) shifts 64
+bits through every chain with no mismatch, with all 239,794 wires of the
+delay table annotated. This was run on the final database of run
+``full_pass_fourth`` with the annotation of commit 7a68ae6. The delays of
+the macros' clock-to-output paths have no path in the macros' simulation
+models and are not simulated.
 
 7 Power and IR drop
 ===================
