@@ -590,14 +590,25 @@ are stitched by location after global placement. ASAP7's scan flop has only
 an inverted output, so a chain inverts at every stage. No chain ends on the
 first stage of a synchronizer.
 
+Once the clock tree is built, each chain keeps its flops, its first and its
+last flop, and is stitched again cluster by cluster, a cluster being the
+flops of one leaf net or clock gate. The chain goes on to the nearest
+remaining cluster that is clocked no more than 5 ps later than the one it
+leaves, or else to the latest remaining cluster, and inside a cluster to the
+nearest flop. A link then needs a hold delay cell only where its capture flop
+is clocked more than 5 ps after its launch flop, because clock to QN at FF
+(about 30 ps) covers the SI hold time, the uncertainty and the repair margin.
+
 7.4 Clock trees
 ---------------
 
-Each domain's tree starts at its clock mux, an SLVT AO22x2 placed beside the
+Each domain's tree starts at its clock mux, an SLVT AO22x2 placed near the
 functional clock port, and a BUFx24 (SLVT) beside the mux drives the trunk
 to the tree's first buffer near the middle of the domain. The tree below is
 built by the tree builder on that single net, with SLVT BUFx12 buffers and
-every clock gate taken as a sink. Clock gates with more than 24 registers, or
+every clock gate taken as a sink. The mux and the trunk buffer draw the
+largest current of the block, so they stand at least 6 um from the core edge
+and from every macro, in rows that the M5 straps cross on both sides. Clock gates with more than 24 registers, or
 whose registers spread over more than 30 um (width plus height), are cloned
 by location, so that gating happens near the leaves, and each gate is hung
 higher in the tree by about its own delay. Every gate is an LVT ICGx4.
@@ -690,6 +701,14 @@ with the ingress along the north edge. The merged-page macro and the encoder
 sit at the middle of the east edge beside the program port and ``clk_core``.
 Macros keep 2 um halos and pin channels of about 10 um, and touch the core
 edge where they meet it.
+
+The south wall's pin channels hold no rows, so logic fed by the check
+macros' read pins must stand above the wall. The south-east corner east of
+slot B's wall has no rows either: no pin faces it, and with rows there
+placement drew the check macros' read multiplexer into it, at the far end
+of the wall from half of its macros and 130 um from its registers. The
+registers that drive the program port's outputs are placed beside their
+pins, since the output budget leaves them about 220 ps after their clock.
 
 9 Power
 =======

@@ -37,11 +37,55 @@ set db    [ord::get_db]
 # given the stronger SLVT drive, since the port, the mux and the trunk took
 # 80 ps of the insertion budget on the routed layout of run full_pass_second.
 # clk_scan then has the long wire, which shift mode can afford.
+#
+# The root cells draw the largest current of the block. On the routed layout
+# of run full_pass_fourth the clk_core mux and trunk buffer stood 2 um from
+# the east edge, in the top row under the merged-page macro's halo, where the
+# core grid's M5 straps end and past the last strap; their rails reached the
+# grid only through the rows below, and VSS dropped 3.99% there. Each root
+# is now kept root_clearance from the core edge and from every macro halo,
+# among rows that the straps cross on both sides.
+set root_clearance [expr {round(6.0 * [$block getDefUnits])}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - $root_clearance}] [expr {[$box yMin] - $root_clearance}] \
+                                  [expr {[$box xMax] + $root_clearance}] [expr {[$box yMax] + $root_clearance}]]
+    }
+}
+proc in_macro_clearance {x y boxes} {
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+            return $box
+        }
+    }
+    return ""
+}
 foreach {mux port} {u_clock_core clk_core u_clock_fab clk_fab u_clock_llr clk_llr} {
     lassign [[$block findBTerm $port] getFirstPinLocation] found x y
     set core [$block getCoreArea]
-    set x [expr {min(max($x, [$core xMin]), [$core xMax] - 2000)}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax] - 2000)}]
+    set x [expr {min(max($x, [$core xMin] + $root_clearance), [$core xMax] - $root_clearance)}]
+    set y [expr {min(max($y, [$core yMin] + $root_clearance), [$core yMax] - $root_clearance)}]
+    # Out of a macro's clearance by the shorter way along the port's edge
+    set box [in_macro_clearance $x $y $macro_boxes]
+    set moves 0
+    while {$box ne "" && $moves < 8} {
+        lassign $box x1 y1 x2 y2
+        set port_edge_vertical [expr {abs($x - [$core xMin]) <= $root_clearance || abs($x - [$core xMax]) <= $root_clearance}]
+        if {$port_edge_vertical} {
+            set y [expr {($y - $y1 < $y2 - $y) ? $y1 : $y2}]
+        } else {
+            set x [expr {($x - $x1 < $x2 - $x) ? $x1 : $x2}]
+        }
+        set box [in_macro_clearance $x $y $macro_boxes]
+        incr moves
+    }
+    if {$box ne ""} {
+        error "no place for the $port root clear of the macros"
+    }
+    puts [format "%s root at (%.2f, %.2f) um" $port [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]]
     [$block findInst $mux.u_mux] swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
     foreach cell {u_mux u_select_inverter} {
         set inst [$block findInst $mux.$cell]
@@ -672,6 +716,229 @@ foreach entry $macro_pins {
         [[$iterm getMTerm] getName] [$net getName] [$feed getName]]
 }
 close $report
+
+# ------------------------------------------------------------------------------
+# Scan chains ordered by clock arrival
+# ------------------------------------------------------------------------------
+
+# Placement stitched each chain by location alone, so most links joined
+# registers of two different leaf nets or clock gates. At FF a link's data
+# takes about 30 ps (clock to QN) against about 5 ps of SI hold, 10 ps of
+# uncertainty and the 10 ps repair margin, so a link whose capture register
+# is clocked more than about 5 ps after its launch register needs a delay
+# cell: on run full_pass_fourth's layout 8,700 hold-buffer chains (63% of the
+# hold-buffer area, 6.4% of the cell area) sat on scan links. Now that the
+# tree is built, each chain keeps its registers, its first and its last
+# register, and is re-stitched cluster by cluster (a cluster is the
+# registers of one leaf net or clock gate): from the cluster where the chain
+# stands it goes to the nearest remaining cluster that is clocked no more
+# than link_slack later, or, when there is none, to the latest remaining
+# cluster. Inside a cluster it goes to the nearest register.
+proc chain_next_register {net} {
+    # The SI pin that a net feeds, directly or behind placement buffers
+    set queue [list $net]
+    for {set step 0} {$step < 16 && [llength $queue]} {incr step} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return $inst
+            }
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return ""
+}
+proc feeds_pin {net pin} {
+    # Whether a net reaches a pin, directly or behind buffers
+    set queue [list $net]
+    for {set step 0} {$step < 16 && [llength $queue]} {incr step} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $pin} {
+                return 1
+            }
+            set inst [$iterm getInst]
+            if {![$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return 0
+}
+proc remove_unloaded_buffers {net} {
+    # Buffers left with no load once the SI pins moved away
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                incr loads
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$loads || $driver eq "NULL"} {
+            return
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            return
+        }
+        set upper [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $upper
+    }
+}
+
+set link_slack 5.0
+detailed_placement
+set_case_analysis 1 [get_ports test_mode]
+estimate_parasitics -placement
+set chain_report [open $report_dir/4_cts_scan_chains.txt w]
+puts $chain_report "chain  registers  clusters  later_links  wire_before_um  wire_after_um"
+set reordered_total 0
+for {set index 0} {$index < 16} {incr index} {
+    set order {}
+    set net [[$block findBTerm scan_in\[$index\]] getNet]
+    while {1} {
+        set inst [chain_next_register $net]
+        if {$inst eq ""} {
+            break
+        }
+        lappend order $inst
+        set net [[$inst findITerm QN] getNet]
+        if {[llength $order] > 20000} {
+            error "scan chain $index does not end"
+        }
+    }
+    set gate [$block findInst scan_out_gate_$index]
+    if {[llength $order] < 3 || ![feeds_pin [[[lindex $order end] findITerm QN] getNet] [$gate findITerm A]]} {
+        error "scan chain $index could not be traced from scan_in\[$index\] to scan_out_gate_$index"
+    }
+    set first [lindex $order 0]
+    set last  [lindex $order end]
+    set middle [lrange $order 1 end-1]
+
+    # Clusters by clock driver, with mean arrival and centroid
+    set clusters {}
+    foreach inst $middle {
+        set driver [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+        dict lappend clusters [$driver getName] $inst
+    }
+    set info {}
+    foreach name [dict keys $clusters] {
+        set members [dict get $clusters $name]
+        set sum 0.0
+        set sx 0.0
+        set sy 0.0
+        foreach inst $members {
+            set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+            lassign [$inst getLocation] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set count [llength $members]
+        dict set info $name [list [expr {$sum / $count}] [expr {$sx / $count}] [expr {$sy / $count}]]
+    }
+
+    # Cluster order
+    set current_arrival [get_property [get_pins [$first getName]/CLK] arrival_max_rise]
+    lassign [$first getLocation] cx cy
+    set remaining [dict keys $info]
+    set new_order [list $first]
+    set later_links 0
+    while {[llength $remaining]} {
+        set best ""
+        foreach name $remaining {
+            lassign [dict get $info $name] arrival x y
+            if {$arrival > $current_arrival + $link_slack} {
+                continue
+            }
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $name
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            foreach name $remaining {
+                set arrival [lindex [dict get $info $name] 0]
+                if {$best eq "" || $arrival > $best_arrival} {
+                    set best $name
+                    set best_arrival $arrival
+                }
+            }
+            incr later_links
+        }
+        set remaining [lsearch -all -inline -not -exact $remaining $best]
+        set current_arrival [lindex [dict get $info $best] 0]
+        # Registers of the cluster, nearest first
+        set members [dict get $clusters $best]
+        lassign [[lindex $new_order end] getLocation] px py
+        while {[llength $members]} {
+            set pick ""
+            foreach inst $members {
+                lassign [$inst getLocation] x y
+                set distance [expr {abs($x - $px) + abs($y - $py)}]
+                if {$pick eq "" || $distance < $pick_distance} {
+                    set pick $inst
+                    set pick_distance $distance
+                }
+            }
+            lappend new_order $pick
+            set members [lsearch -all -inline -not -exact $members $pick]
+            lassign [$pick getLocation] px py
+        }
+        lassign [[lindex $new_order end] getLocation] cx cy
+    }
+    lappend new_order $last
+    if {[llength $new_order] != [llength $order] || [lsort [lmap i $new_order {$i getName}]] ne [lsort [lmap i $order {$i getName}]]} {
+        error "scan chain $index lost or gained registers in the new order"
+    }
+
+    # Link wire by Manhattan distance, before and after
+    set wire_before 0.0
+    set wire_after 0.0
+    foreach chain_order [list $order $new_order] variable {wire_before wire_after} {
+        for {set k 1} {$k < [llength $chain_order]} {incr k} {
+            lassign [[lindex $chain_order [expr {$k - 1}]] getLocation] x1 y1
+            lassign [[lindex $chain_order $k] getLocation] x2 y2
+            set $variable [expr {[set $variable] + (abs($x2 - $x1) + abs($y2 - $y1)) / double([$block getDefUnits])}]
+        }
+    }
+
+    # Re-stitch: every SI but the first register's moves to its new
+    # predecessor's QN net, and buffers left without load go.
+    set old_nets {}
+    foreach inst [lrange $new_order 1 end] {
+        set si [$inst findITerm SI]
+        lappend old_nets [[$si getNet] getName]
+        $si disconnect
+    }
+    for {set k 1} {$k < [llength $new_order]} {incr k} {
+        [[lindex $new_order $k] findITerm SI] connect [[[lindex $new_order [expr {$k - 1}]] findITerm QN] getNet]
+    }
+    foreach name [lsort -unique $old_nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            remove_unloaded_buffers $net
+        }
+    }
+    incr reordered_total [llength $new_order]
+    puts $chain_report [format "%5d  %9d  %8d  %11d  %14.0f  %13.0f" $index [llength $new_order] \
+        [dict size $info] $later_links $wire_before $wire_after]
+}
+close $chain_report
+unset_case_analysis [get_ports test_mode]
+puts "scan chains re-stitched by clock arrival: $reordered_total registers"
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Signal nets of the copied gates

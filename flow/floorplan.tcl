@@ -205,6 +205,39 @@ foreach inst [$block getInsts] {
 
 # Rows shorter than 14 um would get no tap, so they are removed with the halo.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
+
+# The check macros' read pins lie at 2 to 44 um in the pin channels of the
+# south wall, where no row is. The only free rows at that height were the
+# south-east corner east of the last check macro, which no macro pin and no
+# port faces, and global placement pushed the read multiplexer of all six
+# check macros there along the wall: on the routed layout of run
+# full_pass_fourth the worst 90 setup paths (to -225.6 ps) ran from
+# u_check_a0 in the south-west corner to gates at (273, 11) um and 222 um
+# back to the minima registers. The corner's rows are removed, so those
+# gates land above the wall, between their macros and their registers.
+set wall_east 0
+set wall_top  0
+foreach inst [$block getInsts] {
+    if {[string match u_decoder.u_check_* [$inst getName]]} {
+        set box [$inst getBBox]
+        set wall_east [expr {max($wall_east, [$box xMax])}]
+        set wall_top  [expr {max($wall_top, [$box yMax])}]
+    }
+}
+set wall_top [expr {$wall_top + round($macro_halo * [$block getDefUnits])}]
+set corner_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $wall_east && [$box yMax] <= $wall_top} {
+        odb::dbRow_destroy $row
+        incr corner_rows
+    }
+}
+if {$corner_rows == 0} {
+    fail "no row removed from the south-east corner"
+}
+puts "south-east corner: $corner_rows rows removed"
+
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 
 # ------------------------------------------------------------------------------

@@ -31,6 +31,58 @@ if {$::env(PLACE_REPAIR)} {
 }
 
 # ------------------------------------------------------------------------------
+# Program-port output registers beside their pins
+# ------------------------------------------------------------------------------
+
+# The program port's outputs leave 570 ps after the clock edge (the 400 ps
+# output budget and the 30 ps uncertainty), less the register's clock
+# arrival. Placement put the prg_tuser registers beside their sources at the
+# north edge, and on the routed layout of run full_pass_fourth prg_tuser[9]
+# reached its pin on the east edge through 280 ps of buffered wire and missed
+# by 150.0 ps. Each register that drives a prg_* output, with the inverters
+# and buffers between it and the pin, is moved beside the pin; its input
+# path has a whole cycle and takes the wire instead. Legalization follows
+# with the scan chains.
+set core [$block getCoreArea]
+set port_cells 0
+set port_registers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || ![string match prg_* [$bterm getName]]} {
+        continue
+    }
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    set chain {}
+    set driver [[$bterm getNet] getFirstOutput]
+    while {$driver ne "NULL" && [llength $chain] < 4} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        lappend chain $inst
+        if {[string match SDFH* $master]} {
+            incr port_registers
+            break
+        }
+        if {![regexp {^(INV|BUF)} $master]} {
+            set chain {}
+            break
+        }
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    }
+    if {![llength $chain] || ![string match SDFH* [[[lindex $chain end] getMaster] getName]]} {
+        puts "program port: [$bterm getName] is not driven by a register through inverters or buffers, left in place"
+        continue
+    }
+    set step 0
+    foreach inst $chain {
+        set x [expr {[$core xMax] - 2000 - 2500 * $step - ($port_registers % 3) * 1500}]
+        set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - 2000)}]
+        $inst setLocation $x $y
+        incr step
+        incr port_cells
+    }
+}
+puts "program port: $port_registers output registers and [expr {$port_cells - $port_registers}] cells moved beside their pins"
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 
