@@ -64,6 +64,17 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_grt_congestion_repair.rpt
 
 estimate_parasitics -global_routing
+
+# The nets that the first repair changed were timed on placement estimates.
+# On the placement of run full_pass_fifth that repair ended at +3.1 ps, and
+# the same nets routed gave -51.8 ps (TNS -22.7 ns) on the syndrome banks'
+# fold_slot select net. A second setup repair runs on the routed nets.
+repair_timing -setup -repair_tns 100 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_grt_congestion_repair2.rpt
+
+estimate_parasitics -global_routing
 check_placement -verbose
 check_antennas -report_file $report_dir/5_1_grt_antennas.txt
 
