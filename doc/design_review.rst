@@ -562,3 +562,104 @@ and the macro figures rest on the kit's typical-only Liberty.
        same load, about 16 ps at SS. The residue at FF is then about 4 ps (ICG
        24.5 ps, BUFx12 18.8 ps, lift 10 ps).
      - Open.
+
+6 Review of the scan re-stitch, the clock root and the south-east corner
+========================================================================
+
+For run ``full_pass_fifth`` the scan chains were stitched again after the
+clock tree, cluster by cluster in falling clock arrival, the clock muxes and
+trunk buffers were kept 6 um from the core edge and from every macro, the
+south-east corner lost its rows and the program-port output registers were
+placed beside their pins (specification sections 7.3, 7.4 and 8). The
+changed plan was read against the requirements by a reviewer who had no
+part in it and saw neither the code nor the runs. The faults that were
+shown are listed in the next table. The reviewer's figures are estimates
+from the plan's own numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The re-stitch can pass through the first stage of a synchronizer
+       without going on to its second stage. The first stage's QN net then
+       carries a scan wire and a second SI load, which lowers its resolution
+       time in functional mode.
+     - Moderate
+     - Stitch each synchronizer as one unit, its first stage followed by its
+       own second stage.
+     - Open. The placement order had the same case, and neither order keeps
+       the stages together.
+   * - 2
+     - No link length is bounded. A link to the latest remaining cluster can
+       cross the domain, and every link is a branch of a functional QN net,
+       because the scan flop has only an inverted output.
+     - Serious
+     - Bound the link length and keep the placement order where no cluster
+       is in reach. Put hold cells at the capturing SI pin.
+     - Measured on the tree-stage database of run ``full_pass_fifth``: the
+       15,848 links take 49,870 um (55,280 um in run ``full_pass_fourth``),
+       median 1.8 um, 99th percentile 21.8 um, and 21 links are longer than
+       100 um (longest 161 um, none in run ``full_pass_fourth``). The bound
+       is not built. Setup and slew of the routed layout are in record
+       Fifth Full Pass.
+   * - 3
+     - The 5 ps rule leaves out OCV and the common path. At FF about 133 ps
+       of each branch is not common, and 5% of it adds about 13 ps, so a
+       link judged safe can still miss shift hold.
+     - Moderate
+     - Judge each candidate link by its estimated shift-mode hold slack at FF
+       with OCV.
+     - Open as a rule. The order only picks links, and every link's hold is
+       repaired at FF with the derates and a 10 ps margin afterwards. The
+       hold-buffer share after the tree fell from 8.37% to 5.02%.
+   * - 4
+     - The plan does not say at which corner, mode or stage "clocked later"
+       is judged. Leaves equal at SS can stand 42 ps apart at FF, and
+       arrivals move between the tree stage and the routed layout.
+     - Moderate
+     - Choose the order from FF arrivals in shift mode, per flop, and check
+       it on the routed database.
+     - Partly taken. The order uses shift-mode arrivals at SS per cluster on
+       the tree-stage database. Hold at FF is repaired after the tree and
+       after global route, and signed off on the routed layout.
+   * - 5
+     - The plan does not say how the kept first and last flops fit the
+       cluster order, and the greedy choice can add rising links that a
+       sorted order avoids.
+     - Minor
+     - Hold the last flop back, and visit clusters in falling arrival,
+       nearest first among those within 5 ps of the latest remaining.
+     - Taken in part. The last flop is held back and ends the chain. The
+       greedy choice gave 1 to 5 rising links a chain (44 in all).
+   * - 6
+     - The 6 um root clearance has no rule for a clock port between two
+       macros, where a pin channel of about 10 um leaves no legal site.
+     - Moderate
+     - Place each clock pin on an edge span at least 6 um plus the halo from
+       every macro.
+     - Not a fault on this floorplan. The roots stand at (270.9, 112.7) um
+       for ``clk_core``, (142.6, 225.1) um for ``clk_fab`` and (8.2, 135.2) um
+       for ``clk_llr`` (an 18.5 um gap between macros), and the tree stage
+       stops with an error where no site is clear.
+   * - 7
+     - Program-port registers beside their pins have no wire to delay their
+       outputs, and output hold at FF can fail.
+     - Serious
+     - Set a minimum output delay and add a delay cell between register and
+       pin where FF hold needs it.
+     - The flow and both sign-off modes set a minimum output delay of 0 on
+       every ``prg`` output against the domain's mean arrival, and hold is
+       repaired at FF. Record Fifth Full Pass gives the routed slack.
+   * - 8
+     - The plan does not place the program-port pins clear of the corner
+       without rows.
+     - Minor
+     - Give the pin spans on the east edge north of the corner.
+     - Not a fault on this floorplan. The ``prg`` pins lie at 102 to 117 um
+       on the east edge, above the corner's top at 46.2 um.
