@@ -547,10 +547,15 @@ and the macro figures rest on the kit's typical-only Liberty.
        false path to the D pins of the crossing capture flops only, with the
        written reason that scan enable selects SI in shift. The SI paths stay
        timed in both cases.
-     - Open. The flow still repairs hold on the crossings in shift mode
-       (the hold-buffer share stays under 10%). A shift-mode false path to
-       every D pin, listed by pin, stopped the constraint reader for more
-       than 20 minutes in the clock tree stage, so it was taken out.
+     - Open. The flow still repairs hold on the crossings in shift mode.
+       A shift-mode false path to every D pin, listed by pin, stopped the
+       constraint reader for more than 20 minutes in the clock tree stage,
+       so it was taken out. On the routed layout of run
+       ``full_pass_fourth`` no hold-buffer chain ran from a flop of one
+       domain straight to a D pin of another, and 63% of the hold-buffer
+       area sat on scan links instead. After the scan re-stitch of run
+       ``full_pass_fifth`` the share is 5.89% at global route (record Fifth
+       Full Pass, section 5). Crossings through logic were not separated.
    * - 6
      - An LVT ICGx4 driving 24 flops and about 40 um of leaf wire (18 fF) takes
        45 ps at SS, and the BUFx12 that it replaces at the leaf takes 29 ps.

@@ -1,11 +1,12 @@
 # ------------------------------------------------------------------------------
 # wide_hold_buffers.tcl
-# Deliberate test bug: every hold buffer upsized to BUFx6f
+# Deliberate test bug: every hold buffer upsized to BUFx12f
 # ------------------------------------------------------------------------------
 
-# Each instance named as repair_timing -hold names it takes the BUFx6f of
-# its own threshold voltage, 0.54 um wide against 0.378 um for HB4xp67.
-# They stay buffers, so only the hold-buffer share should fail.
+# Each instance named as repair_timing -hold names it takes the BUFx12f of
+# its own threshold voltage, 0.972 um wide against 0.378 um for HB4xp67.
+# BUFx6f (0.54 um) took a share of 5.89% only to about 8.4%, under the
+# budget. They stay buffers, so only the hold-buffer share should fail.
 
 set database build/hyalite_rmw/6_final.odb
 read_db $database
@@ -20,14 +21,14 @@ foreach inst [$block getInsts] {
     if {![regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
         continue
     }
-    set wide [$db findMaster BUFx6f_ASAP7_75t_$vt]
+    set wide [$db findMaster BUFx12f_ASAP7_75t_$vt]
     if {$wide eq "NULL" || ![$inst swapMaster $wide]} {
-        error "[$inst getName] could not take BUFx6f_ASAP7_75t_$vt"
+        error "[$inst getName] could not take BUFx12f_ASAP7_75t_$vt"
     }
     incr swapped
 }
 if {!$swapped} {
     error "no hold buffer in $database"
 }
-puts "$swapped hold buffers swapped to BUFx6f"
+puts "$swapped hold buffers swapped to BUFx12f"
 write_db $database
