@@ -40,6 +40,11 @@ ct_three_rounds          df42f35 [4]     clock tree   +0.5 ps         0     -82.
 grt_upper_clock          c2fe22a [5]     global rt.   .               .     .         stopped   .    stopped in extra iterations
 full_pass_fourth         df42f35         global rt.   -283.8 ps       -6.8  +6.1      0         .    14,046 um2 (cells)
 full_pass_fourth         df42f35         final        -225.6 ps       -5.2  -2.3      .         0    35,522 um2 (design area, 56%)
+full_pass_fifth          c6772d0         placement    +1.3 ps         0     .         .         .    33,541 um2 (design area, 53%)
+full_pass_fifth          c6772d0         clock tree   +0.8 ps         0     +7.8      .         .    13,236 um2 (cells)
+grt_one_repair           c6772d0 [6]     global rt.   -51.8 ps        -22.7 +7.7      0         .    13,359 um2 (cells)
+full_pass_fifth          d4b0598         global rt.   +0.1 ps         0     -5.1      0         .    13,359 um2 (cells)
+full_pass_fifth          d4b0598         final        -28.2 ps        -1.1  -6.3      .         0    13,359 um2 (cells)
 =======================  ==============  ===========  ==============  ====  ========  ========  ===  ==============================
 
 TNS is in ns for the global-route runs. The clock-tree and global-route runs
@@ -73,7 +78,10 @@ three clock-tree variants ran on the same placement; the first was taken.
 route of the run, with the clock nets above the registers held to M5 to M7;
 it did not remove its overflow and was stopped. The final row of
 ``full_pass_fourth`` is sign-off's slack (SS setup, FF hold); DRC is the
-router's count.
+router's count. The run ``full_pass_fifth`` starts from the floorplan with
+the netlist of ``full_pass_fourth`` and is recorded in Fifth Full Pass.
+[6] Its first global route, with one setup repair before the incremental
+route; the stage was run again with a second repair (commit d4b0598).
 
 2 Placement at the landed RTL
 =============================
