@@ -483,72 +483,52 @@ Total                      151.2
 Leakage is 4.1 mW of the total. An instance draws about 240 mA at 0.63 V,
 and the four instances together about 605 mW.
 
-The static IR drop of the block is given in the next table, with ideal
-supplies at the M9 pin stripes. The drops rest on the power above and are
-estimates for the same reason. The requirement is 3% a rail in all, and
-the drops of the block and the top add, so the top is left 3% less the
-block's own drop.
+The static IR drop of the block, measured on the layout of run
+``full_pass_fifth``, is given in the next table, with ideal supplies at the
+M9 pin stripes. The drops rest on that run's power (149.69 mW at the
+workload) and are estimates for the same reason. The requirement is 3% a
+rail in all, and the drops of the block and the top add, so the top is left
+3% less the block's own drop.
 
 =====  ==========  =========  ========================================  ==================
 Rail   Drop (%)    Drop (mV)  Worst at                                  Left for the top
 =====  ==========  =========  ========================================  ==================
-VDD    1.66        10.44      ``macro_clock_buffer_10``                 1.34% (8.46 mV)
-                              (252.72, 65.07 um)
-VSS    3.99        25.15      ``u_clock_core_trunk12549``               none
-                              (275.724, 116.64 um)
+VDD    1.63        10.26      ``u_decoder.u_q2.u_macro``                1.37% (8.64 mV)
+                              (116.99, 19.10 um)
+VSS    1.57        9.86       ``clkbuf_2_2_0_core_clock``               1.43% (9.04 mV)
+                              (207.14, 130.68 um)
 =====  ==========  =========  ========================================  ==================
 
-VSS exceeds its share by 0.99% (6.25 mV) inside the block alone, at the
-``clk_core`` trunk buffer beside the clock port on the east edge. The top
-has no VSS budget left at that instance until the block is repaired.
+On run ``full_pass_fourth`` VSS dropped 3.99% at the ``clk_core`` trunk
+buffer, which stood in the top row under the merged-page macro's halo past
+the last M5 strap. The clock root now stands 6 um clear of the core edge
+and of every macro (Hyalite-RMW Specification, section 7.4).
 
 8 Known open items
 ==================
 
-The block is not signed off. The sign-off run on this layout gave
-``SIGNOFF FAIL`` with 24 checks passing. Every register of the RTL is now
-proved or settled, and the rtl check failed only because its pending row
-had nothing left to cover (the row has since been removed). The record
-check failed because setup moved from the recorded figure. The open rows
-of the sign-off's pending list are the following.
+The block is not signed off. The sign-off run on the layout of run
+``full_pass_fifth`` gave ``SIGNOFF FAIL`` with 25 checks passing. IR drop,
+port skew and clock slew now pass. The open rows of the sign-off's pending
+list are the following, with that run's figures.
 
-- Slack. Setup misses by 225.6 ps at SS on 135 endpoints (TNS -5.2 ns).
-  The figure is an estimate, because the paths start at the read data of
-  check macro ``u_check_a0``. The macro stands in the south-west corner and
-  is clocked about 100 ps after its capture registers, and its data passes
-  gates at the south-east corner and 222 um of wire back to the minima
-  registers in the middle. Hold misses by 2.3 ps at FF on 4 endpoints
-  (``u_loader.head_tag`` to ``page_query_tag``) and at ``scan_in[0]`` in
-  shift mode (section 4.2). The ECO stage, which repaired such misses on
-  the layout of run full_pass_second, was not run on this layout, because
-  its detailed route grows past 20 GB.
-- Electrical. There are 1,262 slew and 15 capacitance misses at SS, the
-  worst 0.918 ns at the D pins of the minima registers
-  (``u_decoder.u_minima.g_word[*].bits[50]``) behind long wires. 26 ports
-  meet logic with no buffer between: the 16 ``scan_out`` gates,
-  ``scan_in[0]``, ``rst_fab_n``, ``rst_llr_n``, ``prg_tready``,
-  ``fab_in_tuser``, ``fab_in_tvalid`` and ``fab_in_tdata[6:3]``.
-- IR drop. VSS exceeds 3% at the ``clk_core`` trunk buffer
-  (``u_clock_core_trunk12549``, a BUFx24 beside the clock port). The
-  buffer and the clock mux stand in the channel between the halos of the
-  APP_B2 and MERGED macros, where the core grid's M5 straps are cut, so
-  their rails reach the grid only at the channel's ends.
-- Clocks. One clock pin misses the slew limit at TT (section 3.4). The
-  project's targets miss on ``clk_core`` insertion and skew, ``clk_fab``
-  skew and the program-port window (sections 3.3 and 3.4), and the macro
-  clock offsets span -65.3 ps to +66.9 ps from the mean against -80 ps to
-  -40 ps. The late tail of ``clk_core`` hangs behind clock gates whose tree
-  nets lie too far for the gate move and the cluster balance (Fourth Full
-  Pass, section 3).
-- Planted fault ``slow_llr_branch``. It cannot be judged until the clock
-  insertion target passes on a clean copy of this layout. By hand, on the
-  layout of run full_pass_second, it adds ``clk_llr`` skew (70.8 ps to
-  156.4 ps) to the failed targets.
-- Planted fault ``late_macro_clock``. It cannot be judged until the macro
-  clock offset table passes on a clean copy (26 of 29 macro clock pins and
-  the program-port registers are past the 350 ps cap). By hand, on the
-  layout of run full_pass_second, it takes ``u_decoder.u_q5.u_macro/rclk``
-  from 311.5 ps to 813.1 ps.
-- Planted fault ``wide_hold_buffers``. It cannot be judged until the
-  hold-buffer share passes on a clean copy. Hold buffers take 10.19% of the
-  cell area (14,071 buffers) against 10%.
+- Slack. Setup misses by 28.2 ps at SS on 165 endpoints (TNS -1.05 ns),
+  160 of them behind the syndrome banks' ``fold_slot`` select net. The worst
+  path starts at the Q macro ``u_q2`` and is an estimate. Hold misses by
+  6.3 ps at FF on one endpoint inside the decoder, in both modes. The ECO
+  stage repairs these misses on extracted parasitics, but its detailed
+  route does not fit in memory, so it was not applied.
+- Electrical. 303 pins miss the slew limit at SS (177 at TT and FF), the
+  worst 0.51 ns at the scan-enable pins of cloned clock gates, and there is
+  no capacitance miss. 25 input ports meet logic with no buffer between.
+- Clocks. The project's targets miss on ``clk_core`` insertion (444.5 ps)
+  and skew (220.0 ps), ``clk_fab`` skew (134.4 ps) and the program-port
+  window (266.4 ps to 356.8 ps), and the macro clock offsets span -63.0 ps
+  to +61.0 ps from the mean against -80 ps to -40 ps. The port timing of
+  section 4 and the latencies of section 3 are from run
+  ``full_pass_fourth`` and were not measured again.
+- Planted faults ``slow_llr_branch`` and ``late_macro_clock``. They cannot
+  be judged until the clock insertion target and the offset table pass on a
+  clean copy. By hand, on the layout of run full_pass_second, the first
+  adds ``clk_llr`` skew (70.8 ps to 156.4 ps) to the failed targets and the
+  second takes ``u_decoder.u_q5.u_macro/rclk`` from 311.5 ps to 813.1 ps.

@@ -86,8 +86,10 @@ fourth pass's synthesis; it was not a clean-checkout `make signoff`.
   arrivals on the tree-stage database.
 - Two planted faults (`slow_llr_branch`, `late_macro_clock`) cannot be
   judged while their scripts fail on a clean copy.
-- The integration notes give the figures of run `full_pass_fourth`; the
-  views in `views/` and the offset table are from run `full_pass_fifth`.
+- The integration notes give the figures of run `full_pass_fourth`,
+  except the IR drop and the open items, which are from run
+  `full_pass_fifth`; the port timing was not measured again. The views in
+  `views/` and the offset table are from run `full_pass_fifth`.
   No release was made.
 - The timed scan shift does not simulate the macros' clock-to-output
   delays, which have no path in the macros' simulation models.
