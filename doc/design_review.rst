@@ -660,7 +660,9 @@ from the plan's own numbers.
        pin where FF hold needs it.
      - The flow and both sign-off modes set a minimum output delay of 0 on
        every ``prg`` output against the domain's mean arrival, and hold is
-       repaired at FF. Record Fifth Full Pass gives the routed slack.
+       repaired at FF. On the routed layout of run ``full_pass_fifth`` the only
+       hold miss of sign-off is one register pair inside the decoder, so
+       every ``prg`` output meets hold at FF in both modes.
    * - 8
      - The plan does not place the program-port pins clear of the corner
        without rows.
