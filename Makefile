@@ -111,22 +111,22 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.inputs
 	    || (tail -20 $(LOGS)/5_2_route.log; exit 1)
 
 # The ECO stage stands outside the chain, and the final stage still reads
-# the routed database: its detailed route ran past a 20 GB cap on this
-# block (run record ECO on the Routed Layout).
-ECO_THREADS ?= 4
-ECO_MEMORY  ?= 21474836480
-ECO_RUN     := NUM_THREADS=$(ECO_THREADS) prlimit --as=$(ECO_MEMORY) /usr/bin/time -v
+# the routed database (run record ECO on the Routed Layout). It runs in three
+# sessions: extraction, the repairs with the incremental global route, and
+# the detailed route alone, with no timer in memory.
+ECO_THREADS ?= 8
+ECO_RUN     := NUM_THREADS=$(ECO_THREADS) /usr/bin/time -v
 
 .PHONY: eco
 eco: $(BUILD)/5_3_eco.odb
 
-# Extraction has a session of its own, because it rewrites the wires in
-# memory and drops the router's patches.
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs
-	ECO_EXTRACT=1 $(ECO_RUN) $(OPENROAD) flow/eco.tcl > $(LOGS)/5_3_eco_extract.log 2>&1 \
-	    || (tail -20 $(LOGS)/5_3_eco_extract.log; exit 1)
-	ECO_EXTRACT=0 $(ECO_RUN) $(OPENROAD) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 \
-	    || (tail -20 $(LOGS)/5_3_eco.log; exit 1)
+	@for phase in extract repair route; do \
+	    log=$(LOGS)/5_3_eco_$$phase.log; \
+	    ECO_PHASE=$$phase $(ECO_RUN) $(OPENROAD) flow/eco.tcl > $$log 2>&1 \
+	        || { tail -20 $$log; exit 1; }; \
+	    grep -E "Elapsed|Maximum resident" $$log; \
+	done
 	@cat $(BUILD)/reports/5_3_eco_timing.txt
 
 # The DEF and the netlist come with the final database.

@@ -948,7 +948,7 @@ detailed_placement
 # and in run full_pass_first 1,208 of their pins broke the slew limit, up
 # to 1.77 ns. repair_design leaves the clock nets alone.
 estimate_parasitics -placement
-repair_design
+repair_design_flow
 detailed_placement
 
 # ------------------------------------------------------------------------------
@@ -979,7 +979,7 @@ if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose} 
 set_dont_use $hold_cells
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design_flow
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -3,11 +3,16 @@
 # Repair on extracted parasitics, incremental detailed route
 # ------------------------------------------------------------------------------
 
+# The stage runs in three sessions, chosen by ECO_PHASE:
+#   extract  extraction of the routed layout, which writes no database
+#   repair   repairs, legalization and the incremental global route
+#   route    detailed routing of the repaired database, with no timer
 source flow/platform.tcl
 
-read_db $build_dir/5_2_route.odb
-
-set block     [ord::get_db_block]
+set phase $::env(ECO_PHASE)
+if {$phase ni {extract repair route}} {
+    error "eco: unknown ECO_PHASE $phase"
+}
 set spef_file $build_dir/5_2_route.spef
 
 # ------------------------------------------------------------------------------
@@ -18,12 +23,17 @@ set spef_file $build_dir/5_2_route.spef
 # router's patches (156,000 RECT shapes fell to 563). A database written after
 # it gave detailed routing 1.7 million violations, so the routed layout is
 # extracted in a session of its own that writes no database.
-if {$::env(ECO_EXTRACT)} {
+if {$phase eq "extract"} {
+    read_db $build_dir/5_2_route.odb
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef_file
     exit
 }
+
+if {$phase eq "repair"} {
+read_db $build_dir/5_2_route.odb
+set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
 # Corners and parasitics
@@ -220,6 +230,24 @@ puts "eco nets to route: $rerouted"
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $report_dir/5_3_eco_congestion.rpt
 
+set report [open $report_dir/5_3_eco_timing.txt a]
+puts $report [format "nets rerouted  %6d" $rerouted]
+close $report
+
+# The detailed route runs in a session of its own, with no timer or
+# parasitics in memory. The route guides of every net travel in the database.
+write_db $build_dir/5_3_eco_grt.odb
+exit
+}
+
+# ------------------------------------------------------------------------------
+# Detailed route of the repaired nets
+# ------------------------------------------------------------------------------
+
+if {$::env(ECO_PHASE) eq "route"} {
+read_db $build_dir/5_3_eco_grt.odb
+set block [ord::get_db_block]
+
 # The router keeps the wires of every other net for its first three passes
 # and rips up only around violations after them. Its first pass still tiles
 # the whole die and holds each batch of workers until the batch ends, so its
@@ -244,7 +272,6 @@ check_antennas -report_file $report_dir/5_3_eco_antennas.txt
 
 # Route counts
 set report [open $report_dir/5_3_eco_timing.txt a]
-puts $report [format "nets rerouted  %6d" $rerouted]
 puts $report [format "route drc      %6d" $violations]
 close $report
 
@@ -255,3 +282,4 @@ if {$violations > 0} {
     error "eco: $violations routing violations, see $drc_report"
 }
 write_db $build_dir/5_3_eco.odb
+}

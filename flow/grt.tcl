@@ -46,9 +46,13 @@ estimate_parasitics -global_routing
 # Repair
 # ------------------------------------------------------------------------------
 
-# Repairs run outside incremental routing. repair_design is left to the
-# placement stage, because on routed parasitics it had not finished its
-# first pass over 93,000 nets in 11 minutes (run global_route_first).
+# Repairs run outside incremental routing. On the global route of run
+# full_pass_fifth 289 pins broke the slew limit (303 at sign-off), on nets
+# that looked sound on placement estimates. repair_design on the routed
+# parasitics took 18 seconds there for 61 buffers on 42 nets, and left none;
+# in run global_route_first it had not finished in 11 minutes. It took hold
+# at FF from -5.1 to -40.0 ps, which the hold repair below covers.
+repair_design_flow
 repair_timing -setup -repair_tns 100 -verbose
 # The buffer cap ends the command with RSZ-0060. The HB delay cells are
 # freed for hold repair only, as in the clock tree stage.
@@ -68,8 +72,18 @@ estimate_parasitics -global_routing
 # The nets that the first repair changed were timed on placement estimates.
 # On the placement of run full_pass_fifth that repair ended at +3.1 ps, and
 # the same nets routed gave -51.8 ps (TNS -22.7 ns) on the syndrome banks'
-# fold_slot select net. A second setup repair runs on the routed nets.
-repair_timing -setup -repair_tns 100 -verbose
+# fold_slot select net. A second setup repair runs on the routed nets. It
+# ended at +0.1 ps there, and detailed routing took the same paths to
+# -28.2 ps, so it repairs to a margin of 20 ps. Its resized cells had also
+# taken one hold endpoint to -5.1 ps (-6.3 ps routed), so hold is repaired
+# once more after it.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+buffer_ports_flow
+unset_dont_use $hold_cells
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 1 -verbose} message]} {
+    puts "hold repair stopped: $message"
+}
+set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_grt_congestion_repair2.rpt

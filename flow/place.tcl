@@ -207,6 +207,7 @@ foreach index $ports chain $chains {
     puts $report [format "chain %2d  %-4s  %5d flops  last %s" $index $domain [llength $order] [[lindex $order end] getName]]
 }
 close $report
+
 global_connect
 
 # ------------------------------------------------------------------------------
@@ -265,8 +266,9 @@ if {!$::env(PLACE_REPAIR)} {
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_design_flow
 repair_timing -setup -repair_tns 100
+buffer_ports_flow
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -59,6 +59,20 @@ set tap_cell      TAPCELL_ASAP7_75t_L
 set tap_distance  25
 set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*}
 
+# Electrical repair on placement estimates. On the routed layout of run
+# full_pass_fifth 303 pins broke the 320 ps slew limit at SS. Most sat on nets
+# that placement's repair had left with 69 to 106 loads over 73 to 89 um,
+# such as the scan_en branch to 105 cloned clock gates: 250 ps at its driver
+# became 510 ps at the far gates, where placement estimates had read 310 ps.
+# Such nets are split at 32 loads, and slew and capacitance are repaired with
+# a margin, in every repair_design of the flow.
+set max_fanout         32
+set repair_design_args {-slew_margin 20 -cap_margin 10}
+proc repair_design_flow {} {
+    set_max_fanout $::max_fanout [current_design]
+    repair_design {*}$::repair_design_args
+}
+
 # ------------------------------------------------------------------------------
 # Floorplan rules
 # ------------------------------------------------------------------------------
@@ -71,3 +85,85 @@ set core_margin         2.16
 set min_row_width       14.0
 set signal_layers       {M1 M2 M3 M4 M5 M6 M7}
 set grid_layers         {M8 M9}
+
+# ------------------------------------------------------------------------------
+# A buffer at each port
+# ------------------------------------------------------------------------------
+
+# Sign-off wants a buffer or pad at each port that switches. On the routed
+# layout of run full_pass_fifth 25 ports met logic with none: the inputs
+# fab_in_tdata[3] to [6], fab_in_tuser, fab_in_tvalid and prg_tready, the
+# outputs fab_in_tready, llr_tready and prg_tvalid, whose nets also feed
+# logic inside, and the gated scan_out ports. Ports whose nets hold only
+# buffers, inverters, delay cells, registers and macros passed. Repair
+# buffers most ports on its own, so this runs after the placement repair and
+# again before the last repair of global route: a port whose net meets any
+# other cell gets a buffer between the port and the rest, beside its pin,
+# marked dont_touch so that no later repair removes it. Clock ports are the
+# tree's.
+proc port_net_is_clean {net} {
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {![regexp {^(BUF|INV|HB|SDFH|DFF)} [$master getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc buffer_ports_flow {} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set buffered {}
+    set buffers  {}
+    foreach bterm [$block getBTerms] {
+        set net  [$bterm getNet]
+        set name [$bterm getName]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in $clock_ports
+                || ![llength [$net getITerms]] || [port_net_is_clean $net]} {
+            continue
+        }
+        set index 0
+        while {[$block findInst port_buffer_$index] ne "NULL"} {
+            incr index
+        }
+        set buffer [odb::dbInst_create $block $master port_buffer_$index]
+        set inner  [odb::dbNet_create $block port_buffer_net_$index]
+        if {[$bterm getIoType] eq "INPUT"} {
+            # The port keeps its net, which now feeds the buffer alone.
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+        } else {
+            $bterm disconnect
+            $bterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+        lassign [$bterm getFirstPinLocation] found pin_x pin_y
+        set x [expr {min(max($pin_x, [$core xMin] + 1000), [$core xMax] - 2000)}]
+        set y [expr {min(max($pin_y, [$core yMin] + 1000), [$core yMax] - 2000)}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend buffered $name
+        lappend buffers $buffer
+    }
+    # Supply pins first: global_connect skips a cell marked dont_touch.
+    global_connect
+    foreach buffer $buffers {
+        $buffer setDoNotTouch 1
+    }
+    puts "port buffers: [llength $buffered] ([join $buffered {, }])"
+    return [llength $buffered]
+}
