@@ -265,10 +265,10 @@ if {!$::env(PLACE_REPAIR)} {
 # Repair at the slow corner
 # ------------------------------------------------------------------------------
 
+buffer_ports_flow
 estimate_parasitics -placement
 repair_design_flow
 repair_timing -setup -repair_tns 100
-buffer_ports_flow
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

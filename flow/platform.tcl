@@ -95,12 +95,13 @@ set grid_layers         {M8 M9}
 # fab_in_tdata[3] to [6], fab_in_tuser, fab_in_tvalid and prg_tready, the
 # outputs fab_in_tready, llr_tready and prg_tvalid, whose nets also feed
 # logic inside, and the gated scan_out ports. Ports whose nets hold only
-# buffers, inverters, delay cells, registers and macros passed. Repair
-# buffers most ports on its own, so this runs after the placement repair and
-# again before the last repair of global route: a port whose net meets any
-# other cell gets a buffer between the port and the rest, beside its pin,
-# marked dont_touch so that no later repair removes it. Clock ports are the
-# tree's.
+# buffers, inverters, delay cells, registers and macros passed. This runs
+# before the placement repair and again before the last repair of global
+# route, which catches a port whose buffer a setup repair removed: a port
+# whose net meets any other cell gets a buffer between the port and the
+# rest, beside its pin. Clock ports are the tree's. The buffers are not
+# marked dont_touch, because repair_design then cannot buffer the nets that
+# feed them (RSZ-3006 on scan_out_gated_10).
 proc port_net_is_clean {net} {
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
@@ -125,7 +126,6 @@ proc buffer_ports_flow {} {
     }
     set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
     set buffered {}
-    set buffers  {}
     foreach bterm [$block getBTerms] {
         set net  [$bterm getNet]
         set name [$bterm getName]
@@ -157,13 +157,8 @@ proc buffer_ports_flow {} {
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         lappend buffered $name
-        lappend buffers $buffer
     }
-    # Supply pins first: global_connect skips a cell marked dont_touch.
     global_connect
-    foreach buffer $buffers {
-        $buffer setDoNotTouch 1
-    }
     puts "port buffers: [llength $buffered] ([join $buffered {, }])"
     return [llength $buffered]
 }
