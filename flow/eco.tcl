@@ -248,23 +248,12 @@ if {$::env(ECO_PHASE) eq "route"} {
 read_db $build_dir/5_3_eco_grt.odb
 set block [ord::get_db_block]
 
-# Only the nets without wires are routed. The router's first pass tiles
-# the whole die and keeps what it builds for every net with a guide, so
-# the guides of the untouched nets are cleared: their wires stay as they are.
-set kept 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        $net clearGuides
-        incr kept
-    }
-}
-puts "eco nets kept with their wires: $kept"
-
 # The router keeps the wires of every other net for its first three passes
 # and rips up only around violations after them. Its first pass still tiles
-# the whole die and holds each batch of workers until the batch ends, so its
-# memory follows the die, not the number of touched nets or threads. On this
-# block it passed 20 GB at 4 threads a fifth of the way through that pass.
+# the whole die, and its memory grows with the part of the die done, not
+# with the touched nets or threads: on the layout of run full_pass_fifth it
+# passed 20 GB within 10 minutes on 4 and on 8 threads, also with the other
+# nets' guides cleared and with 3-gcell workers (run record ECO Memory).
 set drc_report $report_dir/5_3_eco_drc.rpt
 detailed_route \
     -output_drc $drc_report \
