@@ -314,6 +314,27 @@ offset-table:
 	    TARGET_RST=$(OFFSET_TABLE) $(OPENROAD) scripts/targets/offset_table.tcl
 
 # ------------------------------------------------------------------------------
+# Port timing for the integration notes
+# ------------------------------------------------------------------------------
+
+PORT_TIMING ?= $(BUILD)/reports/port_timing.rst
+PORT_RUN    ?=
+
+.PHONY: port-timing
+port-timing:
+	@test -n "$(PORT_RUN)" || { echo "port-timing: name the run with PORT_RUN"; exit 1; }
+	@for mode in func shift; do \
+	    for corner in SS FF; do \
+	        PORT_MODE=$$mode PORT_CORNER=$$corner TARGET_DB=$(TARGET_DB) TARGET_SPEF=$(TARGET_SPEF) \
+	            PORT_OUT=$(BUILD)/reports/port_slack_$${mode}_$${corner}.txt NUM_THREADS=4 \
+	            $(OPENROAD) scripts/integration/port_slack.tcl > $(LOGS)/port_slack_$${mode}_$${corner}.log 2>&1 \
+	            || { tail -20 $(LOGS)/port_slack_$${mode}_$${corner}.log; exit 1; }; \
+	    done; \
+	done
+	python3 scripts/integration/port_table.py --folder $(BUILD)/reports --run $(PORT_RUN) > $(PORT_TIMING)
+	@cat $(PORT_TIMING)
+
+# ------------------------------------------------------------------------------
 # Block picture
 # ------------------------------------------------------------------------------
 
