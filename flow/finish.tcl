@@ -16,6 +16,22 @@ foreach lib $liberty_files {
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
+# Net names
+# ------------------------------------------------------------------------------
+
+# An inner net must not carry a port's name. The port buffers of commit
+# 96c376d left the old nets of fab_in_tready and prg_tvalid under the port
+# names, and the netlist then gave each port two drivers and a loop through
+# its buffer (sign-off equiv, rtl and structure on run full_pass_sixth).
+foreach net [$block getNets] {
+    set bterm [$block findBTerm [$net getName]]
+    if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+        puts "net [$net getName] renamed, its port sits on [[$bterm getNet] getName]"
+        $net rename "[$net getName]_inner"
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------
 

@@ -102,13 +102,16 @@ set grid_layers         {M8 M9}
 # rest, beside its pin. Clock ports are the tree's. The buffers are not
 # marked dont_touch, because repair_design then cannot buffer the nets that
 # feed them (RSZ-3006 on scan_out_gated_10).
-proc port_net_is_clean {net} {
+# An input's net may hold buffers, inverters and delay cells; a register's D
+# pin counts as logic (rst_fab_n and rst_llr_n on run full_pass_sixth).
+proc port_net_is_clean {net direction} {
+    set allowed [expr {$direction eq "INPUT" ? {^(BUF|INV|HB)} : {^(BUF|INV|HB|SDFH|DFF)}}]
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
         if {[$master isBlock]} {
             continue
         }
-        if {![regexp {^(BUF|INV|HB|SDFH|DFF)} [$master getName]]} {
+        if {![regexp $allowed [$master getName]]} {
             return 0
         }
     }
@@ -130,7 +133,7 @@ proc buffer_ports_flow {} {
         set net  [$bterm getNet]
         set name [$bterm getName]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in $clock_ports
-                || ![llength [$net getITerms]] || [port_net_is_clean $net]} {
+                || ![llength [$net getITerms]] || [port_net_is_clean $net [$bterm getIoType]]} {
             continue
         }
         set index 0
@@ -146,8 +149,13 @@ proc buffer_ports_flow {} {
                 $iterm connect $inner
             }
         } else {
+            # The old net keeps no port's name, or the netlist gives the
+            # port two drivers.
             $bterm disconnect
             $bterm connect $inner
+            if {[$net getName] eq $name} {
+                $net rename "${name}_inner"
+            }
         }
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $inner
