@@ -42,9 +42,15 @@ full_pass_fourth         df42f35         global rt.   -283.8 ps       -6.8  +6.1
 full_pass_fourth         df42f35         final        -225.6 ps       -5.2  -2.3      .         0    35,522 um2 (design area, 56%)
 full_pass_fifth          c6772d0         placement    +1.3 ps         0     .         .         .    33,541 um2 (design area, 53%)
 full_pass_fifth          c6772d0         clock tree   +0.8 ps         0     +7.8      .         .    13,236 um2 (cells)
-grt_one_repair           c6772d0 [6]     global rt.   -51.8 ps        -22.7 +7.7      0         .    13,359 um2 (cells)
+grt_one_repair           c6772d0 [6]     global rt.   -51.8 ps        -23   +7.7      0         .    13,359 um2 (cells)
 full_pass_fifth          d4b0598         global rt.   +0.1 ps         0     -5.1      0         .    13,359 um2 (cells)
 full_pass_fifth          d4b0598         final        -28.2 ps        -1.1  -6.3      .         0    13,359 um2 (cells)
+clean_run_first          96c376d         placement    -15.7 ps        -0.4  .         .         .    stopped in the clock tree
+full_pass_sixth          db0e20f         placement    +0.7 ps         0     .         .         .    350 port buffers
+full_pass_sixth          db0e20f         clock tree   -4.3 ps         0     -38.5     .         .    13,427 um2 (cells)
+full_pass_sixth          db0e20f         global rt.   +19.3 ps        0     +10.0     0         .    13,645 um2 (cells)
+full_pass_sixth          db0e20f         final        -26.9 ps        -0.0  -0.8      .         0    13,645 um2 (cells)
+eco_memory               db0e20f         ECO          +2.0 ps         0     +10.0     .         .    stopped in detailed route
 =======================  ==============  ===========  ==============  ====  ========  ========  ===  ==============================
 
 TNS is in ns for the global-route runs. The clock-tree and global-route runs
@@ -119,3 +125,12 @@ take this path off the port. The next paths are the Q macro read into the
 phase 2 add of the decoder, which Placement of the First Full Netlist records.
 The picture of this run is ``placement_head.png``. The clock tree and
 routing have not been run on this database.
+
+Rows of the seventh session: ``clean_run_first`` is the first clean
+``make signoff``, stopped by RSZ-3006 in the tree stage; ``full_pass_sixth``
+is the second, recorded in Sixth Full Pass, whose final row is sign-off's
+slack and whose TNS is in ns (-43.1 ps). ``eco_memory`` is the ECO stage on the routed
+layout of ``full_pass_fifth``, recorded in ECO Memory; its figures are after
+repair, before three detailed-route attempts that each passed 20 GB. The
+tree-stage study on the placement of ``full_pass_fifth`` is recorded in
+Clock Tree with a Load Limit.
