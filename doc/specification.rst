@@ -611,7 +611,11 @@ largest current of the block, so they stand at least 6 um from the core edge
 and from every macro, in rows that the M5 straps cross on both sides. Clock gates with more than 24 registers, or
 whose registers spread over more than 30 um (width plus height), are cloned
 by location, so that gating happens near the leaves, and each gate is hung
-higher in the tree by about its own delay. Every gate is an LVT ICGx4.
+higher in the tree by about its own delay. A gate that drives other gates has
+its gate loads split apart from its registers, at most five gates to a copy,
+and is split after the gates below it. A tree net takes moved gates, and
+clusters moved by the balance, only while it has fewer than 16 loads, about
+the tree builder's own leaf fanout. Every gate is an LVT ICGx4.
 
 Every clock net above the registers (trunk, tree levels, gate feeds and
 macro feeds) is routed with a non-default rule of double spacing on M2 to

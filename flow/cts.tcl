@@ -218,24 +218,61 @@ proc split_sinks {sinks limit span} {
                    [split_sinks [lrange $sorted $half end] $limit $span]]
 }
 
-set clone_count 0
-set cloned_gates 0
+# A gate that drives gates took 80 ps with 19 of them on the routed layout
+# of run full_pass_fifth, and their registers were clocked 80 ps after the
+# domain mean. Its gate loads are split apart from its registers, at most
+# nested_clone_limit to a copy, since a gate's clock pin loads like about
+# five registers. Such gates are split last, once the gates below them have
+# their copies.
+set nested_clone_limit 5
+proc is_gate {inst} {
+    return [string match ICG* [[$inst getMaster] getName]]
+}
+set leaf_gates {}
+set upper_gates {}
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
+    if {![is_gate $inst]} {
         continue
     }
+    set drives_gate 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [is_gate [$iterm getInst]]} {
+            set drives_gate 1
+        }
+    }
+    if {$drives_gate} {
+        lappend upper_gates $inst
+    } else {
+        lappend leaf_gates $inst
+    }
+}
+
+set clone_count 0
+set cloned_gates 0
+foreach inst [concat $leaf_gates $upper_gates] {
     set gclk [[$inst findITerm GCLK] getNet]
-    set sinks {}
+    set gate_sinks {}
+    set register_sinks {}
     foreach iterm [$gclk getITerms] {
         if {[$iterm isInputSignal]} {
             lassign [$iterm getAvgXY] found x y
-            lappend sinks [list $iterm $x $y]
+            if {[is_gate [$iterm getInst]]} {
+                lappend gate_sinks [list $iterm $x $y]
+            } else {
+                lappend register_sinks [list $iterm $x $y]
+            }
         }
     }
-    if {![llength $sinks]} {
+    set groups {}
+    if {[llength $gate_sinks]} {
+        set groups [split_sinks $gate_sinks $nested_clone_limit $clone_span]
+    }
+    if {[llength $register_sinks]} {
+        set groups [concat $groups [split_sinks $register_sinks $clone_limit $clone_span]]
+    }
+    if {![llength $groups]} {
         continue
     }
-    set groups [split_sinks $sinks $clone_limit $clone_span]
     if {[llength $groups] == 1} {
         continue
     }
@@ -372,6 +409,22 @@ foreach clock {clk_core clk_fab clk_llr} {
 
 set gate_moves {}
 set gate_limit [expr {30.0 * [$block getDefUnits]}]
+
+# A move adds a load to the upper net and slows every branch below it. In
+# run full_pass_fifth 43 gates went to one level-4 net, which then drove 58
+# loads with 154 ps of slew on the routed layout, and its registers were the
+# latest of the block. A net takes moved gates only up to move_load_limit
+# loads, about the tree builder's own leaf fanout.
+set move_load_limit 16
+proc net_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
         continue
@@ -403,6 +456,10 @@ foreach inst [$block getInsts] {
         lassign [$parent_driver getLocation] x y
         if {abs($x - $gate_x) + abs($y - $gate_y) > $gate_limit} {
             break
+        }
+        if {[net_loads $parent] >= $move_load_limit} {
+            set net $parent
+            continue
         }
         set arrival [get_property [get_pins [$parent_driver getName]/Y] arrival_max_rise]
         set miss [expr {abs($lag - ($here - $arrival))}]
@@ -516,7 +573,8 @@ for {set round 0} {$round < 2} {incr round} {
             set parent_driver [[$parent getFirstOutput] getInst]
             lassign [$parent_driver getLocation] px py
             if {![string match BUF* [[$parent_driver getMaster] getName]] ||
-                abs($px - $x) + abs($py - $y) > $move_limit} {
+                abs($px - $x) + abs($py - $y) > $move_limit ||
+                [net_loads $parent] >= $move_load_limit} {
                 continue
             }
             # A move gains one buffer and its wire, which can be more than
