@@ -670,3 +670,186 @@ from the plan's own numbers.
      - Give the pin spans on the east edge north of the corner.
      - Not a fault on this floorplan. The ``prg`` pins lie at 102 to 117 um
        on the east edge, above the corner's top at 46.2 um.
+
+7 Review of the load limit on clock-tree moves
+==============================================
+
+For run ``full_pass_seventh`` two rules were added to the clock trees
+(Hyalite-RMW Specification, section 7.4). A gate that drives other gates has its gate
+loads split from its registers, five to a copy, and a tree net takes moved
+gates and clusters only below 16 loads. The changed plan was read against
+the requirements by a reviewer who had no part in it.
+
+This review covers the clock plan of the Hyalite-RMW Specification,
+section 7.1 "Clocks" and section 7.4 "Clock Trees", with the two rules newly
+added to section 7.4, read against the requirements. The first rule splits
+the gate loads of a clock gate from its registers, at most five gates to a
+copy. The second lets a tree net take moved gates and clusters only while it
+has fewer than 16 loads. No code, run record or other document was read, and
+no tool was run. The tree-stage results of the change were also used. With
+the placement estimate, ``clk_core`` sinks arrive at SS between 337.8 and
+404.6 ps, late skew is 66.8 ps, setup is +2.6 ps at SS and hold is -46.5 ps
+at FF, the worst at the inputs of two macros whose clock buffers moved to
+later feeds. Every figure derived below from these and from the plan's
+numbers is an estimate.
+
+The faults found are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 10 35 5
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The insertion cap of 350 ps is missed by the figures of the stage
+       table. With the builder's root buffer removed, the measured stages add
+       to about 445 ps (471 less 26). Even with every other stage at its
+       budget, the leaf-level wire, which the plan says no change will bring
+       to its budget, stays near its measured 135 ps and gives
+       315 - 45 + 135 = 405 ps. The changed tree already reaches 404.6 ps at
+       the tree stage, 54.6 ps over the cap, before the routing rise of up to
+       87 ps that was seen on a leaf net beside the APP macro walls.
+     - Serious
+     - The budget is derived again from the measured upper stages. The port
+       driver, mux and trunk take 142 ps and tree levels 1 to 4 take 140 ps,
+       which leaves about 40 ps for the leaf-level wire after the 28 ps leaf
+       gate stage. Every leaf-level net is kept on one side of an APP macro
+       wall, with a leaf buffer placed on each side, and under about 50 um.
+       The tree stage is accepted only when its latest sink, plus the routing
+       rise measured on leaf nets, is at 350 ps or less.
+     - Open.
+   * - 2
+     - Skew is judged at the tree stage, where the changed tree leaves
+       13.2 ps to the 80 ps target. One leaf net of 98 um, routed as 192 um
+       around an APP macro wall, rose by 87 ps from the tree stage to the
+       routed layout. If such a net lies under the latest branch and the
+       earliest branch has no detour, the routed skew is about
+       66.8 + 87 = 153.8 ps, nearly twice the target.
+     - Moderate
+     - The leaf-net rule of fault 1 removes the detour. Skew at the tree
+       stage is accepted only after the clock nets have been globally routed,
+       so that detours around macro walls are in the figure.
+     - Open.
+   * - 3
+     - The program-port registers are placed only by the statement that the
+       domain sits inside the 280 to 350 ps window, but the changed tree spans
+       337.8 to 404.6 ps at the tree stage. A port register on the latest
+       branch arrives 54.6 ps after the 350 ps bound. The two port bounds also
+       close on each other. With the domain mean taken as the midpoint of
+       that span (about 371 ps), the window of 280 to 350 ps and the 50 ps bar
+       about the mean leave only 321 to 350 ps. If routing raises the mean by
+       more than 29 ps, which the 87 ps rise on one leaf net shows is
+       possible, the interval is empty and no arrival meets both bounds.
+     - Serious
+     - The program-port registers get a branch of their own, fed from the
+       trunk near the east-edge clock port and aimed at the middle of the
+       interval that both bounds leave. Both bounds are checked at the tree
+       stage and at sign-off. The interval stays open only while the domain
+       mean is at 400 ps or less, so the fix of fault 1 is needed first.
+     - Open.
+   * - 4
+     - A macro feed is chosen against the register mean, but hold at a macro
+       input depends on the registers that launch into it. Take a mean of
+       371 ps and a macro whose launching registers sit on the earliest
+       cluster at 337.8 ps. A buffer at the rule's target of 60 ps ahead of
+       the mean (311 ps) leads its launch by only 26.8 ps at SS and about
+       17 ps at FF. The plan's example (a 40 ps offset leaves 26 ps at FF and
+       misses 50 ps of hold by 8 ps) implies about 16 ps from the data path,
+       so this input has about -17 ps of hold. Read the same way, the
+       -46.5 ps of the changed tree puts the two macros' clocks about 20 ps
+       after their launching registers at SS, some 60 ps outside the -80 to
+       -40 ps range. No step checks that the chosen feed lies in that range.
+       The plan also does not say whether the new load limit applies to macro
+       buffers, which would push them to later feeds when the nets near their
+       target are full.
+     - Serious
+     - Each macro offset is measured against the earliest register that
+       launches into its inputs. Macro buffers are placed after the gate
+       moves and the cluster balance and are exempt from the load limit.
+       Where no tree net lands in the range, a buffer is added on the nearest
+       earlier net. Every offset is checked at SS and FF at the tree stage,
+       and setup of the macro's inputs is checked again whenever an offset is
+       moved earlier, because setup at SS has only 2.6 ps in hand.
+     - Open in the flow. The change of record Macro Clock Feeds (macro
+       buffers placed after the balance, candidates within 200 um, a feed
+       and a pin buffer, five re-pick rounds) put 23 of 23 macros inside
+       -80 to -40 ps at SS at the tree stage of the seventh pass's
+       placement (-74.3 to -50.2 ps, against -78.7 to +79.6 ps) and met
+       hold at FF there; it was not routed.
+   * - 5
+     - Rule (b) says when a net refuses moved gates but not where a refused
+       gate goes. The level-4 net that took 43 gates had 15 other loads, so
+       under the limit it takes one gate and 42 are left. At 16 loads a net,
+       they need three more level-4 buffers. These either land on the level-3
+       net, which may be at its own limit, or form a further level of about
+       36 ps (the level-4 stage figure). If the gates stay where they were,
+       their registers arrive late by about one gate delay, some 25 ps from
+       the 28 ps leaf gate stage. Clusters that the balance cannot move have
+       the same gap, which leaves the earliest cluster more than 12 ps under
+       the median.
+     - Moderate
+     - When every net near a gate's target arrival is full, a sibling buffer
+       is added on the parent net at the same level, under the same limit. A
+       gate or cluster that still cannot be placed is reported with its
+       arrival error, and the tree stage fails when any error exceeds the
+       12 ps allowed to the earliest cluster.
+     - Open.
+   * - 6
+     - Rule (b) counts loads but not wire. A gate is moved up to gain about
+       its own delay, some 25 ps, yet a net of 15 loads can reach a gate
+       across an APP macro wall. The leaf net of 98 um that was routed as
+       192 um around such a wall took 135 ps and rose 87 ps after the tree
+       stage. For a gate hung on a net like that, the routing rise outweighs
+       the gain, and its registers end about 60 ps later than if the gate had
+       not been moved, with the load count inside the rule.
+     - Moderate
+     - A moved gate or cluster takes a net only if its clock pin lies within
+       30 um of the net's driver, the spread already used for gate cloning,
+       and on the same side of every macro wall. The limit is set in load
+       capacitance and wire length rather than as a count.
+     - Open.
+   * - 7
+     - Rule (a) sets how many gates a copy drives but not how high the copy
+       hangs. The gate that drove 19 gates becomes one register copy and four
+       gate copies of 5, 5, 5 and 4 gates. Registers under its child gates
+       pass two gate delays, about 50 ps, yet section 7.4 hangs each gate
+       higher by its own delay, about 25 ps. Those registers then arrive about
+       25 ps late, plus the wire of the copy's net. The changed tree leaves
+       13.2 ps to the 80 ps skew target, so a nested branch at the latest
+       arrival takes skew to about 92 ps. The rule also does not group a
+       copy's gates by location, so one copy can drive five gates spread
+       across the macro field on a net that the tree builder does not
+       balance.
+     - Moderate
+     - Each copy is hung higher by the sum of the gate delays on its deepest
+       path to a register, found bottom up in the order that rule (a) already
+       sets. A copy's gates are grouped by location with the 30 um spread
+       limit used for registers. The enable setup of each raised copy is
+       checked, because its clock arrives earlier by that height and setup at
+       SS has 2.6 ps in hand.
+     - Open.
+   * - 8
+     - Rule (b) gives both a number (fewer than 16 loads) and a link to the
+       builder's leaf fanout, which the plan does not state. If that fanout
+       is set to 12, the rule lets a net carry a third more loads than the
+       builder gives a leaf net. If it is set to 20, nets that the builder
+       made with 16 to 20 loads already exceed the limit and take no moved
+       gate. The rule also does not say whether the copies from rule (a) and
+       the macro clock buffers count as loads.
+     - Minor
+     - The limit is stated once as a number, the builder's leaf fanout is set
+       to match it in the clock tree script, and the plan states that every
+       clock pin on the net counts, including gate copies and macro buffers.
+     - Open.
+
+The sums of the stage table (471 and 315 ps), the 50 ps port-skew bar as 5%
+of the 1.0 ns period and the FF scaling of the macro offsets were recomputed
+and agree, and the -80 to -40 ps range is wider than the step of about 35 ps
+between tree levels, so a feed inside it exists in principle. The bottom-up
+order of rule (a) is sound, because the number of gate loads of a gate is
+known only after the gates below it are cloned, and the changed tree meets
+the skew and setup targets at the tree stage.
