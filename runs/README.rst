@@ -51,6 +51,12 @@ full_pass_sixth          db0e20f         clock tree   -4.3 ps         0     -38.
 full_pass_sixth          db0e20f         global rt.   +19.3 ps        0     +10.0     0         .    13,645 um2 (cells)
 full_pass_sixth          db0e20f         final        -26.9 ps        -0.0  -0.8      .         0    13,645 um2 (cells)
 eco_memory               db0e20f         ECO          +2.0 ps         0     +10.0     .         .    stopped in detailed route
+full_pass_seventh        cb6b553         placement    +0.7 ps         0     .         .         .    368 port buffers
+full_pass_seventh        cb6b553         clock tree   -3.6 ps         -0.0  -35.4     .         .    13,398 um2 (cells)
+macro_clock_feeds        cb6b553 [7]     clock tree   +3.0 ps         -0.0  +9.9      .         .    13,099 um2 (cells)
+full_pass_seventh        cb6b553         global rt.   +21.9 ps        0     +10.0     0         .    13,553 um2 (cells)
+macro_clock_feeds        cb6b553 [7]     global rt.   +21.0 ps        0     +10.0     0         .    13,223 um2 (cells)
+full_pass_seventh        cb6b553         route        .               .     .         .         0    3 h 32 min, 37.8 GB peak
 =======================  ==============  ===========  ==============  ====  ========  ========  ===  ==============================
 
 TNS is in ns for the global-route runs. The clock-tree and global-route runs
@@ -134,3 +140,9 @@ layout of ``full_pass_fifth``, recorded in ECO Memory; its figures are after
 repair, before three detailed-route attempts that each passed 20 GB. The
 tree-stage study on the placement of ``full_pass_fifth`` is recorded in
 Clock Tree with a Load Limit.
+
+Rows of the eighth session: ``full_pass_seventh`` is a clean ``make
+signoff`` of commit cb6b553, recorded in Seventh Full Pass; its TNS is in ns
+(-9.2 ps after the tree). [7] ``macro_clock_feeds`` is the tree stage and
+global route of the change in Macro Clock Feeds on the placement of
+``full_pass_seventh``, 3 threads, recorded there.

@@ -1,0 +1,100 @@
+.. ------------------------------------------------------------------------------
+.. full_pass_seventh.rst
+.. Seventh pass: clean make signoff with the load limit on clock-tree moves
+.. ------------------------------------------------------------------------------
+
+=============================
+Seventh Full Pass
+=============================
+
+1 Outcome
+=========
+
+The run ``full_pass_seventh`` is a ``make signoff`` from a clean checkout
+of commit cb6b553 with an empty build folder (``NUM_THREADS=12``). It was
+run twice. The first run, on an earlier machine, reached the hand-off views
+and was lost with that machine before its sign-off run; its stage reports
+were read while it ran, and its logs were lost. The second run started
+again from an empty build folder on the present machine. It printed the
+same figures as the first at placement, the tree stage, global route and
+the first four passes of detailed routing (35,674, 4,934, 3,490 and 144
+violations), to the last digit. The router's later passes then differed
+(5, 3 and 3 violations in stubborn-tile passes before 0, against 3 and then
+0), so the routed layouts of the two runs are not the same. Its detailed route took
+3 h 32 min (peak 37.8 GB), and it was still in its final stage and views when this record was
+written, so the seventh pass has no sign-off figures.
+
+The tree stage took clk_core skew from 163.0 to 68.4 ps and global route
+ended with setup and hold met at their margins. The first run's final
+report read +18.4 ps of setup on clk_core and a hold miss of 2.0 ps on
+clk_scan, with no slew or capacitance miss.
+
+2 Changes from the sixth pass
+=============================
+
+Each change answers a finding of run ``full_pass_sixth``.
+
+==========================  ==================================================
+Stage                       Change
+==========================  ==================================================
+Placement                   Inputs whose net meets a register D pin get a
+                            port buffer (``rst_fab_n``, ``rst_llr_n``), and no
+                            inner net keeps a port's name after buffering
+                            (commit 6fc9ef4)
+Final                       Any inner net that carries a port's name is
+                            renamed before the netlist is written (commit
+                            6fc9ef4)
+Clock tree                  A tree net takes moved clock gates and late
+                            clusters only while it has fewer than 16 loads,
+                            and a gate that drives other gates has them
+                            split five to a copy (commit cb6b553,
+                            Hyalite-RMW Specification, section 7.4, and
+                            record Clock Tree with a Load Limit)
+==========================  ==================================================
+
+3 Stages
+========
+
+The stages reported the next table (flow constraints, SS setup, FF hold).
+
+===========  ==============  ==============  ====================================
+Stage        Setup clk_core  Hold (FF)       Other
+===========  ==============  ==============  ====================================
+Placement    +0.7 ps         .               368 port buffers
+Clock tree   -3.6 ps         -35.4 ps        clk_core 337.0 / 405.4 / 356.2 ps,
+                                             skew 68.4 ps; clk_fab skew 34.1 ps;
+                                             clk_llr skew 29.3 ps; hold buffers
+                                             6,341 (4.80%)
+Global rt.   +21.9 ps        +10.0 ps        hold buffers 7,038 (713.1 um2,
+                                             5.26%), cell area 13,553.2 um2,
+                                             wire 1,126,770 um (estimate)
+Final        +18.4 ps        -2.0 ps         clk_fab +50.0 ps; TNS 0; hold
+                                             clk_core +1.5 ps; no slew or
+                                             capacitance miss in the flow's
+                                             report
+===========  ==============  ==============  ====================================
+
+Against the sixth pass, the tree stage took clk_core skew from 163.0 to
+68.4 ps and its latest register from 453.8 to 405.4 ps, and its earliest
+from 290.8 to 337.0 ps; the hold buffers fell from 4.93% to 4.80% at the
+tree stage and from 5.81% to 5.26% at global route. Detailed routing went
+from 35,674 violations after its first pass to 4,934, 3,490, 144, 3 and 0
+in 1 h 45 min on 12 threads on the first machine (peak 36.6 GB,
+1,045,191 vias), and to 144, 5, 3, 3 and 0 in 3 h 32 min on the present one
+(peak 37.8 GB, 1,045,191 vias, 962,134 um of wire).
+
+4 Sign-off and own checks
+=========================
+
+Neither run reached its sign-off run, the target scripts, the offset table,
+the timed scan shift or the read-back of the views. The Final row of
+section 3 is the first run's final report (flow constraints, extracted
+parasitics), not sign-off's timing.
+
+5 Not run or not checked
+========================
+
+Sign-off, the own checks, ``make port-timing`` and the block picture were
+not run on this layout. The macro feed change of record Macro Clock Feeds
+ran beside the second run to global route on its placement. The ECO stage
+was not run.

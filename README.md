@@ -16,82 +16,103 @@ place, because the sign-off mutants netlist evaluated the indexed
 part-select wrongly), and the outline is frozen (core 274.752 x 228.960 um,
 die 279.072 x 233.280 um, the die-area goal of 65,101 to 65,103 um2).
 
-The latest complete run is `full_pass_sixth`, the first `make signoff` from
-a clean checkout with an empty build folder (commit db0e20f,
-`NUM_THREADS=12`, 3 h 50 min, 38.5 GB at its peak, recorded in Sixth Full
-Pass). Its sign-off run ended `SIGNOFF FAIL` with 22 checks passing;
-failed: equiv, rtl and structure (two ports, `fab_in_tready` and
-`prg_tvalid`, got two drivers in the written netlist because an inner net
-kept the port's name), rebuilt (the committed views were the fifth pass's),
-faults and record; open: slack and electrical. The final stage, the GDS and
-the views were then run again by hand on the same routed database with the
-net rename of commit 6fc9ef4, and the views of that run are committed. A
-sign-off run with `--release` on that build was started at commit 01f929c
-and had not ended when this README was written, so release 1.0 was not made.
+The latest run with a sign-off verdict is `full_pass_sixth`, the first
+`make signoff` from a clean checkout with an empty build folder (commit
+db0e20f, recorded in Sixth Full Pass). It ended `SIGNOFF FAIL` with 22
+checks passing; failed: equiv, rtl and structure (two ports with two
+drivers, fixed in the flow by commit 6fc9ef4), rebuilt, faults and record;
+open: slack and electrical. Its release run was not completed, and no
+release has been made.
+
+The latest flow is commit cb6b553 (run `full_pass_seventh`, recorded in
+Seventh Full Pass), which adds the reset-input buffers and net renames of
+commit 6fc9ef4 and a load limit on clock-tree moves. A clean `make signoff`
+of it was run twice, on two machines, and gave the same figures from
+placement to the fourth pass of detailed routing: placement +0.7 ps, tree stage -3.6 ps setup and
+-35.4 ps hold (clk_core 337.0 to 405.4 ps, skew 68.4 ps), global route
++21.9 ps and +10.0 ps with 5.26% hold buffers, and a clean detailed route on both.
+The first run's final report read +18.4 ps setup on clk_core and -2.0 ps
+hold on clk_scan. Neither run reached its sign-off run: the first machine
+was replaced during the views, and the second run, whose detailed route took
+3 h 32 min (peak 37.8 GB) on this machine, was still in its final stage and views when this README
+was written. The seventh pass therefore has no sign-off figures, and the
+table below gives its flow-report figures beside the sixth pass's sign-off
+figures.
 
 ![Block picture](runs/full_pass_fifth.png)
 
 The picture shows the die and core outline, the 23 macros by name, the
 standard cells coloured by unit and the routed clk_core trunk (black) from
 the clock root on the east edge. It was drawn by `flow/block_image.py`
-(`make picture`) from the final database of run `full_pass_fifth`; it was
-not drawn again for the sixth pass, whose floorplan and tree are the same.
+(`make picture`) from the final database of run `full_pass_fifth`, whose
+floorplan is that of the later passes.
 
-| Target | Limit | `full_pass_fifth` | `full_pass_sixth` | Source |
+The sixth pass's column holds the figures of its `make signoff` at commit
+db0e20f. The seventh pass's column holds the flow's own stage reports of
+commit cb6b553 (flow constraints, placement or global-route estimates where
+marked), which are not sign-off figures; "not run" marks a check that the
+seventh pass did not reach.
+
+| Target | Limit | `full_pass_sixth` | `full_pass_seventh` | Source |
 |---|---|---|---|---|
-| Page time at three iterations | 7,600 cycles or fewer | 7,488 cycles | 7,488 cycles (18 of 18 items) | sign-off bench |
-| RTL coverage, mutants | pass | pass | pass (lines 98.9%, branches 98.2%, mutants 96.7%) | sign-off coverage, mutants |
-| Equivalence, rtl match, structure | pass | pass | fail: two ports with two drivers (net names; fixed in the flow by commit 6fc9ef4, not signed off again) | sign-off equiv, rtl, structure |
-| Crossings, LVS, DRC, grid, placement, routing, gate simulation, SDC, macros, size, clocks | pass | pass (clocks after its pending row was removed) | pass | sign-off run |
-| Setup at SS | 0 ps or better | -28.2 ps, 165 endpoints, TNS -1.05 ns | -26.9 ps, 3 endpoints, TNS -43.1 ps | sign-off slack |
-| Hold at FF | 0 ps or better | -6.3 ps, 1 endpoint, both modes | -0.8 ps, 1 endpoint (a scan link), both modes | sign-off slack |
-| Slew and capacitance | Liberty's limits | 303 slew misses at SS (worst 0.51 ns) | 1 slew miss at SS (0.3207 ns against 0.32), no capacitance miss | sign-off electrical |
-| Port buffers | a buffer at every port that switches | 25 ports without | 2 ports without (`rst_fab_n`, `rst_llr_n`) | sign-off electrical |
-| Static IR drop | 3% a rail | VDD 1.63%, VSS 1.57% | VDD 1.63%, VSS 1.60% (estimates: typical-only macro power) | sign-off ir |
-| Power at the workload | | 149.69 mW | 149.85 mW (estimate) | sign-off power |
-| clk_core insertion and skew | 350 ps, 80 ps | 444.5 ps, 220.0 ps | 453.1 ps, 228.9 ps | target `clock_insertion` |
-| clk_fab / clk_llr skew | 80 ps | 134.4 / 66.9 ps | 91.3 / 65.7 ps | same |
-| Program-port registers | 280 to 350 ps | 266.4 to 356.8 ps | 265.1 to 357.8 ps | same |
-| Macro clock offset | -80 to -40 ps | -63.0 to +61.0 ps | -63.7 to +75.5 ps | target `clock_offsets` |
-| Offset table, insertion cap | every offset within 350 ps | 13 of 30 rows over | 13 of 30 rows over (up to 407.5 ps) | `make offset-table` |
-| Hold buffers at FF | under 10% of cell area | 5.89% | 5.81% (7,835 buffers, 792.8 um2) | target `hold_share` |
-| SLVT share | 35% or less | 0.80% | 0.85% | target `slvt_share` |
-| Starting utilization, aspect | 53%, 1.2:1 | 53.04%, 1.20 | pass | target `floorplan_outline` |
-| Scan enable | every register a scan flop on `scan_en` | pass | pass | `make scan-enable-check` |
-| Scan shift, timed at FF | every chain, every wire annotated | pass | 16 chains without a mismatch, 6 wires not annotated (fail) | `tests/scan/run_scan.sh` with the SPEF |
-| Hand-off views read back | every mode and corner | pass | pass (func and shift at SS, TT, FF) | `make views-check` |
-| Detailed route | clean | 0 violations, 1 h 50 min, 37.5 GB | 0 violations, 1 h 49 min, 37.6 GB | route log |
-
-The sixth pass's figures come from `make signoff` at commit db0e20f, except
-the views, which come from the final stage run again at commit 6fc9ef4.
+| Page time at three iterations | 7,600 cycles or fewer | 7,488 cycles (18 of 18 items) | not run (RTL unchanged since the sixth pass) | sign-off bench |
+| RTL coverage, mutants | pass | pass (lines 98.9%, branches 98.2%, mutants 96.7%) | not run (RTL unchanged) | sign-off coverage, mutants |
+| Equivalence, rtl match, structure | pass | fail: two ports with two drivers (net names; fixed in the flow by commit 6fc9ef4, not signed off again) | not run | sign-off equiv, rtl, structure |
+| Crossings, LVS, DRC, grid, placement, routing, gate simulation, SDC, macros, size, clocks | pass | pass | not run | sign-off run |
+| Setup at SS | 0 ps or better | -26.9 ps, 3 endpoints, TNS -43.1 ps | flow's final report +18.4 ps on clk_core, +50.0 ps on clk_fab, TNS 0 (first run of cb6b553); global route +21.9 ps | sign-off slack |
+| Hold at FF | 0 ps or better | -0.8 ps, 1 endpoint (a scan link), both modes | flow's final report -2.0 ps on clk_scan, +1.5 ps on clk_core (first run of cb6b553); global route +10.0 ps | sign-off slack |
+| Slew and capacitance | Liberty's limits | 1 slew miss at SS (0.3207 ns against 0.32), no capacitance miss | flow's final report: no slew or capacitance miss (first run of cb6b553) | sign-off electrical |
+| Port buffers | a buffer at every port that switches | 2 ports without (`rst_fab_n`, `rst_llr_n`) | 368 port buffers, `rst_fab_n` and `rst_llr_n` included (placement) | sign-off electrical |
+| Static IR drop | 3% a rail | VDD 1.63%, VSS 1.60% (estimates: typical-only macro power) | not run | sign-off ir |
+| Power at the workload | | 149.85 mW (estimate) | not run | sign-off power |
+| clk_core insertion and skew | 350 ps, 80 ps | 453.1 ps, 228.9 ps | 337.0 to 405.4 ps, skew 68.4 ps (tree stage, placement estimates) | target `clock_insertion` |
+| clk_fab / clk_llr skew | 80 ps | 91.3 / 65.7 ps | 34.1 / 29.3 ps (tree stage) | same |
+| Program-port registers | 280 to 350 ps | 265.1 to 357.8 ps | 330.8 to 375.3 ps, 282 of 307 past 350 ps (tree stage) | same |
+| Macro clock offset | -80 to -40 ps | -63.7 to +75.5 ps | -78.7 to +79.6 ps, 21 of 23 outside (tree stage) | target `clock_offsets` |
+| Offset table, insertion cap | every offset within 350 ps | 13 of 30 rows over (up to 407.5 ps) | not run | `make offset-table` |
+| Hold buffers at FF | under 10% of cell area | 5.81% (7,835 buffers, 792.8 um2) | 5.26% (7,038 buffers, 713.1 um2, global route) | target `hold_share` |
+| SLVT share | 35% or less | 0.85% | 0.79% (tree stage) | target `slvt_share` |
+| Starting utilization, aspect | 53%, 1.2:1 | pass | not run (outline frozen) | target `floorplan_outline` |
+| Scan enable | every register a scan flop on `scan_en` | pass | not run | `make scan-enable-check` |
+| Scan shift, timed at FF | every chain, every wire annotated | 16 chains without a mismatch, 6 wires not annotated (fail) | not run | `tests/scan/run_scan.sh` with the SPEF |
+| Hand-off views read back | every mode and corner | pass (func and shift at SS, TT, FF) | not run | `make views-check` |
+| Detailed route | clean | 0 violations, 1 h 49 min, 37.6 GB | 0 violations, 3 h 32 min, 37.8 GB (second run; 1 h 45 min, 36.6 GB on the first machine) | route log |
 
 ## Open items
 
-- Setup misses by 26.9 ps on 3 endpoints and hold by 0.8 ps on one scan
-  link. Global route had ended at +19.3 ps and +10.0 ps (it now repairs
-  setup to a 20 ps margin and hold once more after that repair).
+- Sign-off of the latest flow. No `make signoff` of commit cb6b553 has
+  reached its sign-off run (Seventh Full Pass), so every sign-off figure
+  in the table is still the sixth pass's. No release has been made, and the
+  committed views are those of the sixth pass's final stage run again at
+  commit 6fc9ef4.
+- Setup and hold. On the sixth pass setup misses by 26.9 ps on 3 endpoints
+  and hold by 0.8 ps on one scan link. On the seventh pass the flow's final
+  report reads +18.4 ps setup and -2.0 ps hold on clk_scan.
 - ECO: the detailed route of the ECO stage passes 20 GB within ten minutes
   of its first pass, whatever the allocator, the guides or the worker size
   (run record ECO Memory), so it stays outside the chain.
-- Electrical: one slew pin (0.3207 ns) and two reset inputs without a
-  buffer. The flow of commit 6fc9ef4 buffers such inputs and renames the
-  nets that gave the two ports two drivers; it has not been run to a routed
-  layout.
-- Clocks: clk_core insertion (453.1 ps) and skew (228.9 ps), clk_fab skew,
-  the program-port window and the macro offsets miss their targets. The
-  tails come from the flow's own moves of clock gates onto a few level-4
-  nets (58 loads on one) and from gates in series; a load limit took
-  clk_core skew from 163.8 to 66.8 ps at the tree stage but was not routed
-  (run record Clock Tree with a Load Limit).
-- The timed scan shift leaves 6 wires unannotated on the sixth pass.
-- Design review section 6 (the scan re-stitch) leaves faults 1 to 4 open.
+- Electrical (sixth pass): one slew pin (0.3207 ns) and two reset inputs
+  without a buffer. The seventh pass buffers both inputs and its final
+  report shows no slew miss, but neither is signed off.
+- Clocks: clk_core insertion misses the 350 ps cap on every pass (453.1 ps
+  routed on the sixth, 405.4 ps at the tree stage of the seventh), and the
+  program-port window and the macro offsets miss too (pending rows
+  `clock_insertion`, `clock_offsets` and `offset_table`). The macro
+  offsets have a fix that was run to global route but not routed (record
+  Macro Clock Feeds).
+- Hyalite-RMW Design Review, section 6 (the scan re-stitch), leaves faults 1 to 4 open,
+  and section 7 (the load limit on clock-tree moves) leaves all eight open
+  in the flow.
 - Two planted faults (`slow_llr_branch`, `late_macro_clock`) cannot be
   judged while their scripts fail on a clean copy.
 - The integration notes give the figures of runs `full_pass_fourth` and
-  `full_pass_fifth`; `make port-timing` now writes the port tables from the
-  final database but was not run on the sixth pass. No release was made.
+  `full_pass_fifth`; `make port-timing` writes the port tables from the
+  final database but has not been run on a later layout.
 - The timed scan shift does not simulate the macros' clock-to-output
-  delays, which have no path in the macros' simulation models.
+  delays, which have no path in the macros' simulation models. Its six
+  unannotated wires of the sixth pass came from the two-driver netlist;
+  with the rename of commit 6fc9ef4 the same script annotated every wire on
+  that layout, but not in a clean run.
 - Mutants: survivors 9 and 104 were proved equivalent outside the tool; 97
   only moves an unload start by a cycle, which the specification does not
   time, so no test from the specification can kill it.
