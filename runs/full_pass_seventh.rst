@@ -21,13 +21,17 @@ the first four passes of detailed routing (35,674, 4,934, 3,490 and 144
 violations), to the last digit. The router's later passes then differed
 (5, 3 and 3 violations in stubborn-tile passes before 0, against 3 and then
 0), so the routed layouts of the two runs are not the same. Its detailed route took
-3 h 32 min (peak 37.8 GB), and it was still in its final stage and views when this record was
+3 h 32 min (peak 37.8 GB), and it was still in its views when this record was
 written, so the seventh pass has no sign-off figures.
 
 The tree stage took clk_core skew from 163.0 to 68.4 ps and global route
-ended with setup and hold met at their margins. The first run's final
-report read +18.4 ps of setup on clk_core and a hold miss of 2.0 ps on
-clk_scan, with no slew or capacitance miss.
+ended with setup and hold met at their margins. Both runs'
+final reports read +18.4 ps of setup on clk_core and a hold miss of 2.0 ps
+on clk_scan, with no slew or capacitance miss. The hold miss is
+``u_ingress.u_owed.g_sync[2].u_read_pointer_sync.data_in`` to its
+``stage1``, a synchronizer's first stage with both flops on the scan clock
+in the flow's constraints; whether sign-off's shift mode times it the same
+way was not seen.
 
 2 Changes from the sixth pass
 =============================
@@ -88,7 +92,7 @@ in 1 h 45 min on 12 threads on the first machine (peak 36.6 GB,
 
 Neither run reached its sign-off run, the target scripts, the offset table,
 the timed scan shift or the read-back of the views. The Final row of
-section 3 is the first run's final report (flow constraints, extracted
+section 3 is the final report of both runs (flow constraints, extracted
 parasitics), not sign-off's timing.
 
 5 Not run or not checked

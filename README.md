@@ -31,10 +31,12 @@ of it was run twice, on two machines, and gave the same figures from
 placement to the fourth pass of detailed routing: placement +0.7 ps, tree stage -3.6 ps setup and
 -35.4 ps hold (clk_core 337.0 to 405.4 ps, skew 68.4 ps), global route
 +21.9 ps and +10.0 ps with 5.26% hold buffers, and a clean detailed route on both.
-The first run's final report read +18.4 ps setup on clk_core and -2.0 ps
-hold on clk_scan. Neither run reached its sign-off run: the first machine
+The final reports of both runs read +18.4 ps setup on clk_core, TNS 0,
+no slew or capacitance miss, and a hold miss of 2.0 ps in the clk_scan
+group (`u_ingress.u_owed.g_sync[2].u_read_pointer_sync.data_in` to its
+`stage1`, a synchronizer's first stage with both flops on the scan clock). Neither run reached its sign-off run: the first machine
 was replaced during the views, and the second run, whose detailed route took
-3 h 32 min (peak 37.8 GB) on this machine, was still in its final stage and views when this README
+3 h 32 min (peak 37.8 GB) on this machine, was still in its views when this README
 was written. The seventh pass therefore has no sign-off figures, and the
 table below gives its flow-report figures beside the sixth pass's sign-off
 figures.
@@ -59,9 +61,9 @@ seventh pass did not reach.
 | RTL coverage, mutants | pass | pass (lines 98.9%, branches 98.2%, mutants 96.7%) | not run (RTL unchanged) | sign-off coverage, mutants |
 | Equivalence, rtl match, structure | pass | fail: two ports with two drivers (net names; fixed in the flow by commit 6fc9ef4, not signed off again) | not run | sign-off equiv, rtl, structure |
 | Crossings, LVS, DRC, grid, placement, routing, gate simulation, SDC, macros, size, clocks | pass | pass | not run | sign-off run |
-| Setup at SS | 0 ps or better | -26.9 ps, 3 endpoints, TNS -43.1 ps | flow's final report +18.4 ps on clk_core, +50.0 ps on clk_fab, TNS 0 (first run of cb6b553); global route +21.9 ps | sign-off slack |
-| Hold at FF | 0 ps or better | -0.8 ps, 1 endpoint (a scan link), both modes | flow's final report -2.0 ps on clk_scan, +1.5 ps on clk_core (first run of cb6b553); global route +10.0 ps | sign-off slack |
-| Slew and capacitance | Liberty's limits | 1 slew miss at SS (0.3207 ns against 0.32), no capacitance miss | flow's final report: no slew or capacitance miss (first run of cb6b553) | sign-off electrical |
+| Setup at SS | 0 ps or better | -26.9 ps, 3 endpoints, TNS -43.1 ps | flow's final report +18.4 ps on clk_core, +50.0 ps on clk_fab, TNS 0 (both runs of cb6b553); global route +21.9 ps | sign-off slack |
+| Hold at FF | 0 ps or better | -0.8 ps, 1 endpoint (a scan link), both modes | flow's final report -2.0 ps on clk_scan, +1.5 ps on clk_core (both runs of cb6b553); global route +10.0 ps | sign-off slack |
+| Slew and capacitance | Liberty's limits | 1 slew miss at SS (0.3207 ns against 0.32), no capacitance miss | flow's final report: no slew or capacitance miss (both runs of cb6b553) | sign-off electrical |
 | Port buffers | a buffer at every port that switches | 2 ports without (`rst_fab_n`, `rst_llr_n`) | 368 port buffers, `rst_fab_n` and `rst_llr_n` included (placement) | sign-off electrical |
 | Static IR drop | 3% a rail | VDD 1.63%, VSS 1.60% (estimates: typical-only macro power) | not run | sign-off ir |
 | Power at the workload | | 149.85 mW (estimate) | not run | sign-off power |
@@ -87,7 +89,8 @@ seventh pass did not reach.
   commit 6fc9ef4.
 - Setup and hold. On the sixth pass setup misses by 26.9 ps on 3 endpoints
   and hold by 0.8 ps on one scan link. On the seventh pass the flow's final
-  report reads +18.4 ps setup and -2.0 ps hold on clk_scan.
+  report reads +18.4 ps setup and -2.0 ps hold on one clk_scan path into a
+  synchronizer.
 - ECO: the detailed route of the ECO stage passes 20 GB within ten minutes
   of its first pass, whatever the allocator, the guides or the worker size
   (run record ECO Memory), so it stays outside the chain.
