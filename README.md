@@ -37,9 +37,11 @@ group (`u_ingress.u_owed.g_sync[2].u_read_pointer_sync.data_in` to its
 `stage1`, a synchronizer's first stage with both flops on the scan clock). Neither run reached its sign-off run: the first machine
 was replaced during the views, and the second run, whose detailed route took
 3 h 32 min (peak 37.8 GB) on this machine, was still in its views when this README
-was written. The seventh pass therefore has no sign-off figures, and the
-table below gives its flow-report figures beside the sixth pass's sign-off
-figures.
+was written. On the second run's routed layout, sign-off was run for slack and
+electrical alone (`--only slack,electrical,clocks`, the clocks check not
+reached): electrical passes, setup meets at every corner and mode, and hold
+misses only in shift mode, by 0.9 ps at SS and 3.8 ps at TT. The full
+sign-off run was not reached.
 
 ![Block picture](runs/full_pass_fifth.png)
 
@@ -61,9 +63,9 @@ seventh pass did not reach.
 | RTL coverage, mutants | pass | pass (lines 98.9%, branches 98.2%, mutants 96.7%) | not run (RTL unchanged) | sign-off coverage, mutants |
 | Equivalence, rtl match, structure | pass | fail: two ports with two drivers (net names; fixed in the flow by commit 6fc9ef4, not signed off again) | not run | sign-off equiv, rtl, structure |
 | Crossings, LVS, DRC, grid, placement, routing, gate simulation, SDC, macros, size, clocks | pass | pass | not run | sign-off run |
-| Setup at SS | 0 ps or better | -26.9 ps, 3 endpoints, TNS -43.1 ps | flow's final report +18.4 ps on clk_core, +50.0 ps on clk_fab, TNS 0 (both runs of cb6b553); global route +21.9 ps | sign-off slack |
-| Hold at FF | 0 ps or better | -0.8 ps, 1 endpoint (a scan link), both modes | flow's final report -2.0 ps on clk_scan, +1.5 ps on clk_core (both runs of cb6b553); global route +10.0 ps | sign-off slack |
-| Slew and capacitance | Liberty's limits | 1 slew miss at SS (0.3207 ns against 0.32), no capacitance miss | flow's final report: no slew or capacitance miss (both runs of cb6b553) | sign-off electrical |
+| Setup at SS | 0 ps or better | -26.9 ps, 3 endpoints, TNS -43.1 ps | met at every corner and mode (sign-off slack run alone); flow's final report +18.4 ps on clk_core | sign-off slack |
+| Hold at FF | 0 ps or better | -0.8 ps, 1 endpoint (a scan link), both modes | shift mode only: -0.9 ps at SS (a synchronizer on clk_scan), -3.8 ps at TT and -3.0 ps at FF (`llr_tvalid`); func mode met (sign-off slack run alone) | sign-off slack |
+| Slew and capacitance | Liberty's limits | 1 slew miss at SS (0.3207 ns against 0.32), no capacitance miss | pass: no slew, capacitance or fanout miss, every port buffered (sign-off electrical run alone) | sign-off electrical |
 | Port buffers | a buffer at every port that switches | 2 ports without (`rst_fab_n`, `rst_llr_n`) | 368 port buffers, `rst_fab_n` and `rst_llr_n` included (placement) | sign-off electrical |
 | Static IR drop | 3% a rail | VDD 1.63%, VSS 1.60% (estimates: typical-only macro power) | not run | sign-off ir |
 | Power at the workload | | 149.85 mW (estimate) | not run | sign-off power |
@@ -83,20 +85,20 @@ seventh pass did not reach.
 ## Open items
 
 - Sign-off of the latest flow. No `make signoff` of commit cb6b553 has
-  reached its sign-off run (Seventh Full Pass), so every sign-off figure
-  in the table is still the sixth pass's. No release has been made, and the
+  reached its full sign-off run (Seventh Full Pass); only slack and
+  electrical were judged, by a run of those checks alone. No release has been made, and the
   committed views are those of the sixth pass's final stage run again at
   commit 6fc9ef4.
-- Setup and hold. On the sixth pass setup misses by 26.9 ps on 3 endpoints
-  and hold by 0.8 ps on one scan link. On the seventh pass the flow's final
-  report reads +18.4 ps setup and -2.0 ps hold on one clk_scan path into a
-  synchronizer.
+- Hold in shift mode. On the seventh pass's routed layout sign-off's slack
+  check meets setup everywhere and misses hold only in shift mode: 0.9 ps
+  at SS into a synchronizer's first stage, 3.8 ps at TT and 3.0 ps at FF
+  from `llr_tvalid` (the sixth pass missed setup by 26.9 ps).
 - ECO: the detailed route of the ECO stage passes 20 GB within ten minutes
   of its first pass, whatever the allocator, the guides or the worker size
   (run record ECO Memory), so it stays outside the chain.
-- Electrical (sixth pass): one slew pin (0.3207 ns) and two reset inputs
-  without a buffer. The seventh pass buffers both inputs and its final
-  report shows no slew miss, but neither is signed off.
+- Electrical passes sign-off on the seventh pass's routed layout (the
+  sixth pass had one slew pin and two unbuffered reset inputs); its
+  pending row is removed.
 - Clocks: clk_core insertion misses the 350 ps cap on every pass (453.1 ps
   routed on the sixth, 405.4 ps at the tree stage of the seventh), and the
   program-port window and the macro offsets miss too (pending rows
