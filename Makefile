@@ -21,7 +21,7 @@ OPENROAD := openroad -no_init -exit
 # An object that matched nothing in the constraints is an error.
 UNMATCHED := STA-[0-9]+\] .*(not found|no valid objects)
 
-.PHONY: all ci ci-flow synth floorplan pdn scan place cts grt route final gds check-floorplan clean FORCE
+.PHONY: all ci ci-flow synth floorplan pdn scan place cts grt route swap final gds check-floorplan clean FORCE
 
 all: place
 
@@ -49,7 +49,8 @@ $(BUILD)/cts.inputs:       flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/5_p
 $(BUILD)/grt.inputs:       flow/grt.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/4_1_cts.odb
 $(BUILD)/route.inputs:     flow/route.tcl $(FLOW_COMMON) $(BUILD)/5_1_grt.odb
 $(BUILD)/eco.inputs:       flow/eco.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/5_2_route.odb
-$(BUILD)/final.inputs:     flow/finish.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/5_2_route.odb
+$(BUILD)/swap.inputs:      flow/eco_swap.sh flow/eco_swap.tcl flow/eco.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/5_2_route.odb
+$(BUILD)/final.inputs:     flow/finish.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/5_3_swap.odb
 $(BUILD)/gds.inputs:       flow/gds.py $(BUILD)/6_final.def
 $(BUILD)/check.inputs:     flow/check_floorplan.tcl flow/scan_trace.tcl $(FLOW_COMMON) $(BUILD)/ci_placed.odb
 
@@ -65,6 +66,7 @@ place:     $(BUILD)/5_place.odb
 cts:       $(BUILD)/4_1_cts.odb
 grt:       $(BUILD)/5_1_grt.odb
 route:     $(BUILD)/5_2_route.odb
+swap:      $(BUILD)/5_3_swap.odb
 final:     $(BUILD)/6_final.odb
 gds:       $(BUILD)/6_final.gds
 
@@ -110,7 +112,17 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.inputs
 	$(OPENROAD) flow/route.tcl > $(LOGS)/5_2_route.log 2>&1 \
 	    || (tail -20 $(LOGS)/5_2_route.log; exit 1)
 
-# The ECO stage stands outside the chain, and the final stage still reads
+# Hold misses that remain after routing are mended by swapping cells on their
+# data paths to a slower threshold flavour of the same outline, which needs
+# no new route (flow/eco_swap.sh, run record Threshold Swap ECO).
+SWAP_THREADS ?= 2
+
+$(BUILD)/5_3_swap.odb: $(BUILD)/swap.inputs
+	SWAP_THREADS=$(SWAP_THREADS) flow/eco_swap.sh $(BUILD) > $(LOGS)/5_3_swap.log 2>&1 \
+	    || (tail -20 $(LOGS)/5_3_swap.log; exit 1)
+	@tail -8 $(LOGS)/5_3_swap.log
+
+# The buffer-insertion ECO stage stands outside the chain, and the final stage still reads
 # the routed database (run record ECO on the Routed Layout). It runs in three
 # sessions: extraction, the repairs with the incremental global route, and
 # the detailed route alone, with no timer in memory.

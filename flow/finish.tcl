@@ -5,7 +5,8 @@
 
 source flow/platform.tcl
 
-read_db $build_dir/5_2_route.odb
+# The routed layout after the threshold swap ECO, which changed no wire
+read_db $build_dir/5_3_swap.odb
 
 define_corners slow fast
 foreach lib $liberty_files {
