@@ -323,6 +323,7 @@ OFFSET_TABLE ?= doc/offset_table.rst
 .PHONY: offset-table
 offset-table:
 	TARGET_DB=$(TARGET_DB) TARGET_SPEF=$(TARGET_SPEF) TARGET_OFFSETS=scripts/targets/offsets.tcl \
+	    $(if $(OFFSET_JUDGE),TARGET_JUDGE="$(OFFSET_JUDGE)") \
 	    TARGET_RST=$(OFFSET_TABLE) $(OPENROAD) scripts/targets/offset_table.tcl
 
 # ------------------------------------------------------------------------------

@@ -121,19 +121,21 @@ output_ns = [0.0, 4.0]
 # Faults of the own target scripts
 # ------------------------------------------------------------------------------
 
-# Clock insertion and skew
+# Clock insertion and skew. The fault touches clk_llr alone, so only the
+# clk_llr targets decide; clk_core's misses stay judged by make targets.
 [[fault]]
 name    = "slow_llr_branch"
 build   = "openroad -no_init -exit tests/faults/slow_llr_branch.tcl"
-command = "python3 scripts/targets/targets.py --only clock_insertion --db build/hyalite_rmw/6_final.odb --spef build/hyalite_rmw/6_final.spef --threads 4"
+command = "python3 scripts/targets/targets.py --only clock_insertion --judge clk_llr_insertion,clk_llr_skew --db build/hyalite_rmw/6_final.odb --spef build/hyalite_rmw/6_final.spef --threads 4"
 says    = "clk_llr_skew"
 needs   = ["build/hyalite_rmw/6_final.odb", "build/hyalite_rmw/6_final.spef"]
 
-# Offset table
+# Offset table. The fault touches the clock of u_decoder.u_q5 alone, so only
+# that row decides; the other rows' caps stay judged by make signoff.
 [[fault]]
 name    = "late_macro_clock"
 build   = "openroad -no_init -exit tests/faults/late_macro_clock.tcl"
-command = "make offset-table OFFSET_TABLE=build/hyalite_rmw/reports/offset_table.rst NUM_THREADS=4"
+command = "make offset-table OFFSET_TABLE=build/hyalite_rmw/reports/offset_table.rst OFFSET_JUDGE=u_decoder.u_q5.u_macro/rclk NUM_THREADS=4"
 says    = "FAIL  u_decoder.u_q5.u_macro/rclk"
 needs   = ["build/hyalite_rmw/6_final.odb", "build/hyalite_rmw/6_final.spef"]
 

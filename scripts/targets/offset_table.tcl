@@ -251,8 +251,23 @@ proc without_offset {path pins corner check} {
     return $slack
 }
 
+# TARGET_JUDGE, if set, names the only rows whose cap decides the result
+# (for a planted fault that touches one row). The other rows are still
+# measured and written, and a judged row that is not found is a failure.
+set judged {}
+if {[info exists ::env(TARGET_JUDGE)]} {
+    set judged [string trim $::env(TARGET_JUDGE)]
+}
+set row_names [lmap row $rows {dict get $row name}]
+
 set results {}
 set failed 0
+foreach name $judged {
+    if {$name ni $row_names} {
+        puts "FAIL  $name  judged row not found"
+        incr failed
+    }
+}
 foreach row $rows {
     set pins  [dict get $row pins]
     set clock [dict get $row clock]
@@ -286,10 +301,13 @@ foreach row $rows {
     lappend results $row
 
     set passed [expr {$over == 0}]
-    if {!$passed} {
+    set verdict [expr {$passed ? "PASS" : "FAIL"}]
+    if {[llength $judged] && [dict get $row name] ni $judged} {
+        set verdict [expr {$passed ? "pass, not judged" : "fail, not judged"}]
+    } elseif {!$passed} {
         incr failed
     }
-    puts [join [list [expr {$passed ? "PASS" : "FAIL"}] [dict get $row name] [ps $latest] <=[ps $insertion_max_ps] ps] "  "]
+    puts [join [list $verdict [dict get $row name] [ps $latest] <=[ps $insertion_max_ps] ps] "  "]
 }
 
 # ------------------------------------------------------------------------------

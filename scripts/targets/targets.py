@@ -196,11 +196,22 @@ def run_script(name, args, environment):
         errors.insert(0, f"openroad exited with {status}, see {log}")
     elif (status == 1) != bool(failed):
         errors.insert(0, f"exit status {status} does not match {len(failed)} failed targets, see {log}")
+    # --judge names the only targets that decide the result; the others are
+    # still parsed and reported, and a judged target that is missing is an
+    # error.
+    unjudged = []
+    if args.judge:
+        names = [target for _, target in targets]
+        errors += [f"{report.name}: judged target {target} is not reported"
+                   for target in args.judge if target not in names]
+        unjudged = [target for target in failed if target not in args.judge]
+        failed = [target for target in failed if target in args.judge]
     if errors:
         return "ERROR", "; ".join(errors)
+    note = f" (failed but not judged: {', '.join(unjudged)})" if unjudged else ""
     if failed:
-        return "FAIL", f"{len(failed)} of {len(targets)} failed: {', '.join(failed)}"
-    return "PASS", f"{len(targets)} targets"
+        return "FAIL", f"{len(failed)} of {len(targets)} failed: {', '.join(failed)}{note}"
+    return "PASS", f"{len(targets) if not args.judge else len(args.judge)} targets{note}"
 
 
 def main():
@@ -212,10 +223,13 @@ def main():
     parser.add_argument("--out", type=Path, default=Path("build/hyalite_rmw/reports/targets"))
     parser.add_argument("--rst", type=Path, help="offset table (default OUT/clock_offsets.rst)")
     parser.add_argument("--only", help="comma-separated scripts, of " + ", ".join(SCRIPTS))
+    parser.add_argument("--judge", help="comma-separated targets that alone decide the result "
+                        "(for a planted fault that touches one target)")
     parser.add_argument("--threads", default=os.environ.get("NUM_THREADS", "4"))
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
 
+    args.judge = args.judge.split(",") if args.judge else []
     names = list(SCRIPTS)
     if args.only:
         names = args.only.split(",")
