@@ -57,6 +57,8 @@ macro_clock_feeds        cb6b553 [7]     clock tree   +3.0 ps         -0.0  +9.9
 full_pass_seventh        cb6b553         global rt.   +21.9 ps        0     +10.0     0         .    13,553 um2 (cells)
 macro_clock_feeds        cb6b553 [7]     global rt.   +21.0 ps        0     +10.0     0         .    13,223 um2 (cells)
 full_pass_seventh        cb6b553         route        .               .     .         .         0    3 h 32 min, 37.8 GB peak
+full_pass_seventh        cb6b553         final        +18.4 ps        0     -3.0      .         0    13,553 um2 (cells)
+swap_seventh_layout      94b0bd6 [8]     ECO (swap)   +18.4 ps        0     +1.5      .         .    4 cells swapped, 8 min 36 s
 =======================  ==============  ===========  ==============  ====  ========  ========  ===  ==============================
 
 TNS is in ns for the global-route runs. The clock-tree and global-route runs
@@ -146,3 +148,10 @@ signoff`` of commit cb6b553, recorded in Seventh Full Pass; its TNS is in ns
 (-9.2 ps after the tree). [7] ``macro_clock_feeds`` is the tree stage and
 global route of the change in Macro Clock Feeds on the placement of
 ``full_pass_seventh``, 3 threads, recorded there.
+
+Rows of the ninth session: the ``full_pass_seventh`` final row is its full
+sign-off run (setup at SS, hold at FF in shift mode), recorded in Seventh
+Full Pass, section 4. [8] ``swap_seventh_layout`` is the threshold swap
+ECO run on that routed layout with the scripts of commit 94b0bd6, recorded
+in Threshold Swap ECO; its figures are the stage's own sessions (sign-off
+constraints, one corner each), hold the worst of both modes at FF.

@@ -21,8 +21,8 @@ the first four passes of detailed routing (35,674, 4,934, 3,490 and 144
 violations), to the last digit. The router's later passes then differed
 (5, 3 and 3 violations in stubborn-tile passes before 0, against 3 and then
 0), so the routed layouts of the two runs are not the same. Its detailed route took
-3 h 32 min (peak 37.8 GB), and it was still in its views when this record was
-written, so the seventh pass has no sign-off figures.
+3 h 32 min (peak 37.8 GB). Its ``make signoff``, resumed after a lost
+session, ended ``SIGNOFF FAIL`` with 25 checks passing (section 4).
 
 The tree stage took clk_core skew from 163.0 to 68.4 ps and global route
 ended with setup and hold met at their margins. Both runs'
@@ -90,11 +90,10 @@ in 1 h 45 min on 12 threads on the first machine (peak 36.6 GB,
 4 Sign-off and own checks
 =========================
 
-Neither run reached its full sign-off run, the target scripts, the offset
-table, the timed scan shift or the read-back of the views. On the second
-run's routed layout, beside its views, sign-off was run for slack and
-electrical alone (``signoff run --only slack,electrical,clocks``, 13 min;
-the clocks check had not printed when this record was written)::
+On the second run's routed layout, beside its views, sign-off was first run
+for slack and electrical alone (``signoff run --only
+slack,electrical,clocks``, 13 min; the clocks check had not printed when
+it was read)::
 
     FAIL  electrical   13 of 14 items passed, 794 s
             fail pending/*: nothing fails under the pending row
@@ -107,15 +106,55 @@ the clocks check had not printed when this record was written)::
             fail hold/shift/FF: -0.003008 ns, llr_tvalid to
             u_loader.buffered_valid$_SDFFE_PP0P_/D
 
-Electrical passes (its pending row is removed), setup meets at every
-corner in both modes, and hold misses only in shift mode. The Final row of
-section 3 is the final report of both runs (flow constraints, extracted
-parasitics), not sign-off's timing.
+The second run's ``make signoff`` was then resumed in its own build folder
+(the make stamps follow content, so only the views that the lost session
+had not finished were built) and reached its full sign-off run, with the
+configuration and pending list of commit cb6b553 (1 h 18 min beside other
+runs)::
+
+    SIGNOFF FAIL hyalite_rmw (not signed off): 25 passed; failed:
+    electrical, rebuilt; open: slack, faults, record; not applicable: lock,
+    frozen, antenna, levels
+
+Electrical failed only on its stale pending row (nothing fails under it),
+and rebuilt because the committed views were the sixth pass's. Slack read
+the three shift-mode hold misses above, to the same digits. The faults
+slow_llr_branch and late_macro_clock could not be judged, since their
+scripts failed on the clean copy, and record found its figures moved from
+those recorded on run ``full_pass_second`` (setup +18.4 against -199.9 ps,
+cell area 13,553 against 14,022 um2, wire 962,130 against 1,085,000 um). Every other check passed, among them equiv, structure and rtl
+(which the sixth pass failed), mutants, drc, lvs, grid, ir, power, clocks
+and gatesim. The sign-off figures: power 149.33 mW at the workload, setup
++18.4 ps, hold -3.8 ps, 70,492 timed endpoints.
+
+The project's targets on this layout (``make targets``, SS, extracted)::
+
+    PASS   floorplan_outline  3 targets
+    FAIL   clock_insertion    4 of 9 failed: clk_core_insertion, clk_core_skew,
+                              prg_latency_early, prg_latency_late
+    FAIL   clock_offsets      1 of 2 failed: sram_macros_clk_core_offset
+    PASS   hold_share         2 targets
+    PASS   slvt_share         2 targets
+
+clk_core ran from 217.7 to 389.5 ps (mean 326.5 ps, skew 114.1 ps, the
+latest sink ``u_ingress.u_dirty1.u_macro/clk``), clk_fab to 239.1 ps (skew
+70.7 ps) and clk_llr to 216.2 ps (skew 60.7 ps); the program-port registers
+spanned 267.2 to 351.4 ps, the macro offsets -78.7 to +63.1 ps, the hold
+buffers 5.26% of cell area and SLVT 0.81% of cells. Against the sixth
+pass, routed clk_core insertion fell from 453.1 to 389.5 ps and its skew
+from 228.9 to 114.1 ps. At the tree stage the latest sink read 405.4 ps
+on placement estimates; routed and extracted, it reads 15.9 ps earlier,
+while the earliest fell from 337.0 to 217.7 ps, which is what widened the
+skew from 68.4 to 114.1 ps. The
+scan enable check passed on all 15,864 registers.
 
 5 Not run or not checked
 ========================
 
-The full sign-off run, the own checks, ``make port-timing`` and the block
-picture were not run on this layout. The macro feed change of record Macro Clock Feeds
-ran beside the second run to global route on its placement. The ECO stage
+The hold misses of section 4 were mended by the threshold swap ECO (record
+Threshold Swap ECO), and the release run continues this build from that
+stage (Release 1.0). The block picture, ``make port-timing`` and the offset
+table of this layout are those of the release run, whose clock tree is the
+same. The macro feed change of record Macro Clock Feeds ran beside the
+second run to global route on its placement. The buffer-insertion ECO stage
 was not run.
