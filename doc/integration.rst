@@ -16,11 +16,14 @@ The controller places it four times, one instance for each group of four
 NAND channels (Hyalite-RMW Specification, section 1). The block is not
 signed off, and the open items are listed in section 8.
 
-Figures are from run full_pass_fourth unless a row says otherwise. That run
-took the RTL of commit 911e378 through the flow of commit df42f35 (Fourth
-Full Pass, section 1). The hand-off views (LEF abstract, Liberty at SS, TT
-and FF, and constraints for each mode and corner) were built from the same
-layout.
+Figures are from run ``release_1_0`` (release 1.0 of the block) unless a
+row says otherwise. That run took the RTL of commit 911e378 through the
+flow of commit cb6b553 to detailed route (run ``full_pass_seventh``) and
+through the threshold swap ECO, the final stage and the views of commit
+94b0bd6 (record Release 1.0). The hand-off views (LEF abstract, Liberty at
+SS, TT and FF, and constraints for each mode and corner) were built from
+the same layout, and the LEF and Liberty views are committed in
+``views/``.
 
 1.1 Outline
 -----------
@@ -187,41 +190,41 @@ Clock          Edge   Period    Setup margin (ps)  Hold margin (ps)
 -----------
 
 The insertion delay behind each clock port is given in the next table.
-Minimum and maximum are the clock tree paths of the Liberty views (rising
-edge), which carry no derates and assume an ideal edge at the port. The
-mean is the sign-off's mean over the registers, each taken midway between
-its early and late arrival.
+Minimum and maximum are the internal clock latencies of the Liberty views
+(rising edge), read back into a top that instantiates the block
+(``make views-check``); they carry no derates and assume an ideal edge at
+the port. The mean is the sign-off's mean arrival over the port registers
+of the domain.
 
 =============  ========  ========  ========  ========  ========  ========
 Clock          SS min    SS mean   SS max    FF min    FF mean   FF max
 =============  ========  ========  ========  ========  ========  ========
-``clk_core``   251.3     345.8     431.8     178.1     240.4     311.8
-``clk_fab``    183.4     230.8     284.8     112.9     145.1     195.6
-``clk_llr``    162.6     184.6     199.5     105.8     118.2     131.6
-``clk_scan``   355.0     470.6     538.2     230.3     319.0     390.7
+``clk_core``   217.6     303.9     360.1     155.2     202.9     256.5
+``clk_fab``    169.2     194.9     220.2     106.2     120.9     135.1
+``clk_llr``    153.4     188.0     196.2     101.9     119.3     130.6
+``clk_scan``   299.6     398.8     444.5     213.7     263.7     316.6
 =============  ========  ========  ========  ========  ========  ========
 
-All values are in ps. The port budgets of section 4 are set against the
-register whose clock arrives nearest this mean. The top must therefore
-treat each clock pin of the block as a sink with the mean as its insertion
-delay, so that the registers inside line up with the top's own registers
-on the same interface. The views' constraints give the port delays against
-the clock at the block pin and add the early and late arrival of that
-register, which the next table lists in ps.
+All values are in ps. The top must treat each clock pin of the block as a
+sink with the mean as its insertion delay, so that the port registers
+inside line up with the top's own registers on the same interface. The
+views' constraints give the port delays against the clock at the block pin
+and add the early and late arrival of the reference register, which the
+next table lists in ps (read from the minimum and maximum input delays of
+the stand-alone constraints, less the budgets of section 4.1).
 
 =============  ========  ========  ========  ========
 Clock          SS early  SS late   FF early  FF late
 =============  ========  ========  ========  ========
-``clk_core``   320.9     370.7     220.0     260.8
-``clk_fab``    211.1     249.7     130.3     160.0
-``clk_llr``    169.4     199.8     107.7     128.6
-``clk_scan``   441.4     503.7     302.8     343.7
+``clk_core``   280.7     327.1     188.5     217.4
+``clk_fab``    178.4     211.5     111.3     130.4
+``clk_llr``    172.6     203.3     109.7     128.9
+``clk_scan``   366.1     418.8     242.4     275.6
 =============  ========  ========  ========  ========
 
-For ``clk_scan`` the views' register sits 1.9 ps (SS) and 4.3 ps (FF)
-after the sign-off's mean. The project's own target measures ``clk_core``
-at SS with the derates of the constraints, over registers and macros, and
-finds 244.7 ps to 459.3 ps with a late mean of 372.6 ps.
+The project's own target measures ``clk_core`` at SS with the derates of
+the constraints, over registers and macros, and finds 217.7 ps to
+389.5 ps with a late mean of 326.5 ps.
 
 3.3 Program-port registers
 --------------------------
@@ -234,39 +237,42 @@ project's clock insertion target with the early and late derates.
 =====================  =========  =============  ============  ======
 Registers              Count      Earliest (ps)  Latest (ps)   Result
 =====================  =========  =============  ============  ======
-Program outputs        148        297.4          414.7         fail
-Behind ``prg_tready``  267        297.4          414.7         fail
+Program outputs        148        270.8          339.4         fail
+Behind ``prg_tready``  267        267.2          351.4         fail
 =====================  =========  =============  ============  ======
 
-Every register meets the lower bound, and the latest (``prg_tlast``)
-misses the upper bound by 64.7 ps.
+The earliest (``u_encoder.u_stream.beat_last[1]``) misses the lower bound
+by 12.8 ps and the latest (``u_encoder.u_stream.beat_data[1][37]``) the
+upper bound by 1.4 ps. Every register behind the program outputs lies
+inside the window at its late arrival.
 
 3.4 Skew bars
 -------------
 
 The skew and slew bars are listed in the next table. Port skew is the
 distance of a port register from its domain's mean at SS, with a bar of 5%
-of the period. Domain skew and insertion are the project's targets at SS.
+of the period, as sign-off measures it. Domain skew and insertion are the
+project's targets at SS.
 
 =======================  =============  ==========  =============  ======
 Bar                      Clock          Limit (ps)  Measured (ps)  Result
 =======================  =============  ==========  =============  ======
-Port skew                ``clk_core``   50          43.1           pass
-Port skew                ``clk_fab``    62.5        43.0           pass
-Port skew                ``clk_llr``    125         15.2           pass
-Port skew                ``clk_scan``   500         74.4           pass
-Domain skew              ``clk_core``   80          214.6          fail
-Domain skew              ``clk_fab``    80          124.8          fail
-Domain skew              ``clk_llr``    80          54.8           pass
-Insertion                ``clk_core``   350         459.3          fail
-Insertion                ``clk_fab``    350         304.7          pass
-Insertion                ``clk_llr``    350         214.2          pass
-Clock slew at TT         all            60          71.9           fail
+Port skew                ``clk_core``   50          22.7           pass
+Port skew                ``clk_fab``    62.5        12.1           pass
+Port skew                ``clk_llr``    125         8.6            pass
+Port skew                ``clk_scan``   500         29.0           pass
+Domain skew              ``clk_core``   80          114.1          fail
+Domain skew              ``clk_fab``    80          70.7           pass
+Domain skew              ``clk_llr``    80          60.7           pass
+Insertion                ``clk_core``   350         389.5          fail
+Insertion                ``clk_fab``    350         239.1          pass
+Insertion                ``clk_llr``    350         216.2          pass
+Clock slew at TT         all            60          54.2           pass
 =======================  =============  ==========  =============  ======
 
-All 283 port registers of ``clk_core`` stand within 50 ps of the mean, the
-farthest being ``prg_tlast``. The slew miss is a single clock pin
-(``u_ingress.read_buffer``).
+All 283 port registers of ``clk_core`` stand within 23 ps of the mean. The
+latest ``clk_core`` sink is the clock pin of the dirty-line macro
+``u_ingress.u_dirty1.u_macro``.
 
 4 Port timing
 =============
@@ -314,56 +320,54 @@ period. Reset pins have no hold check.
 ---------
 
 The worst slack of each interface on the final layout, timed as in
-sign-off, is given in the next table for func mode. Values are in ps. The
-port named is the worst for setup, followed by the worst for hold at FF
-where the two differ.
+sign-off (``make port-timing PORT_RUN=release_1_0``,
+``scripts/integration/port_slack.tcl`` and ``port_table.py``), is given in
+the next table for func mode. Values are in ps. The port named is the
+worst for setup, followed by the worst for hold at FF where the two
+differ.
 
-=======================  =========  =========  =========  =========  ===================
-Interface                Setup SS   Setup FF   Hold SS    Hold FF    Worst port
-=======================  =========  =========  =========  =========  ===================
-Fabric stream in         30.0       263.8      36.6       4.0        ``fab_in_tdata[5]``,
-                                                                     ``fab_in_tdata[56]``
-Completion ready in      109.5      306.2      124.0      49.9       ``cpl_tready``
-Fabric ready out         357.5      449.3      137.2      69.3       ``fab_in_tready``
-Completions out          325.8      440.4      124.4      58.3       ``cpl_tdata[5]``,
-                                                                     ``cpl_tdata[21]``
-LLR stream in            1,017.9    1,171.3    60.8       15.6       ``llr_tvalid``,
-                                                                     ``llr_tdata[18]``
-LLR ready out            1,158.9    1,246.7    135.9      73.6       ``llr_tready``
-Program out              220.7      365.4      83.6       46.5       ``prg_tuser[9]``,
-                                                                     ``prg_tdata[95]``
-Program ready in         12.4       260.8      95.4       24.2       ``prg_tready``
-Resets (maximum delay)   341.5      551.7      none       none       ``rst_core_n``
-=======================  =========  =========  =========  =========  ===================
+======================  =========  =========  =========  =========  ========================================
+Interface               Setup SS   Setup FF   Hold SS    Hold FF    Worst port
+======================  =========  =========  =========  =========  ========================================
+Fabric stream in        50.6       281.6      42.4       16.6       ``fab_in_tdata[1]``, ``fab_in_tdata[5]``
+Completion ready in     216.3      362.4      34.0       11.1       ``cpl_tready``
+Fabric ready out        349.6      435.8      148.5      73.8       ``fab_in_tready``
+Completions out         354.5      442.4      112.0      55.2       ``cpl_tdata[17]``, ``cpl_tdata[10]``
+LLR stream in           1,088.7    1,208.4    74.4       23.3       ``llr_tdata[44]``, ``llr_tvalid``
+LLR ready out           1,186.6    1,259.1    126.5      63.2       ``llr_tready``
+Program out             376.5      466.5      105.9      53.2       ``prg_tlast``, ``prg_tuser[14]``
+Program ready in        25.3       272.1      58.8       18.8       ``prg_tready``
+Resets (maximum delay)  431.3      644.3      none       none       ``rst_core_n``
+======================  =========  =========  =========  =========  ========================================
 
 The worst slack of each group in shift mode is given in the next table, in
 ps, with the ports named in the same way.
 
-=======================  =========  =========  =========  =========  ===================
-Ports                    Setup SS   Setup FF   Hold SS    Hold FF    Worst port
-=======================  =========  =========  =========  =========  ===================
-Functional inputs        5,331.8    5,573.4    39.5       8.6        ``prg_tready``
-Functional outputs       5,545.3    5,682.0    90.4       11.3       ``prg_tuser[9]``,
-                                                                     ``cpl_tdata[21]``
-``scan_in``              5,143.7    5,491.3    -9.3       18.0       ``scan_in[3]``,
-                                                                     ``scan_in[0]``
-``scan_out``             5,589.0    5,679.5    114.6      60.4       ``scan_out[10]``,
-                                                                     ``scan_out[1]``
-Resets (maximum delay)   207.9      472.0      none       none       ``rst_core_n``
-=======================  =========  =========  =========  =========  ===================
+======================  =========  =========  =========  =========  =================================
+Ports                   Setup SS   Setup FF   Hold SS    Hold FF    Worst port
+======================  =========  =========  =========  =========  =================================
+Functional inputs       5,392.7    5,621.6    11.9       3.1        ``prg_tready``, ``llr_tvalid``
+Functional outputs      5,697.1    5,787.1    125.2      47.7       ``prg_tlast``, ``cpl_tvalid``
+``scan_in``             5,586.5    5,694.5    41.7       15.3       ``scan_in[9]``, ``scan_in[14]``
+``scan_out``            5,623.7    5,742.1    139.0      75.1       ``scan_out[2]``, ``scan_out[14]``
+Resets (maximum delay)  339.6      586.1      none       none       ``rst_core_n``
+======================  =========  =========  =========  =========  =================================
 
-Hold at ``scan_in[0]`` misses by 9.3 ps at SS in shift mode, because the
-pin drives the scan input of the first flop of chain 0
-(``u_loader.u_input.spare_data[5]``) with no buffer between. Every other
-port slack is positive at both corners.
+Every port slack is positive at both corners. The smallest is the hold of
+``llr_tvalid`` in shift mode at FF (3.1 ps), which the threshold swap ECO
+raised from -5.4 ps by slowing the port buffer and the two gates behind it
+(record Threshold Swap ECO); the top should not count on more hold margin
+at that pin than this.
 
 4.3 Accuracy of the views
 -------------------------
 
 Timed through the Liberty views, the ports read more optimistic than the
 block itself. The next table gives the largest amount, in ps, by which the
-slack of a data port read through the views exceeds its slack in the block,
-timed as in section 4.2.
+slack of a data port read through the views exceeds its slack in the block.
+It was measured on the views and layout of run ``full_pass_fourth`` and
+was not measured again on release 1.0, whose views come from the same
+writer scripts.
 
 =====  ======  ===========  ===========  =====================
 Mode   Corner  Setup        Hold         Worst hold port
@@ -455,48 +459,49 @@ in every scan flop and opens every clock gate. Because ``scan_en`` is held
 by case analysis in both sign-off modes, its switching is not timed, and
 the tester must let it settle before the next ``clk_scan`` edge.
 
-The timed shift simulation of the routed netlist (FF delays) shifts 64
-bits through every chain with no mismatch, with all 239,794 wires of the
-delay table annotated. This was run on the final database of run
-``full_pass_fourth`` with the annotation of commit 7a68ae6. The delays of
-the macros' clock-to-output paths have no path in the macros' simulation
-models and are not simulated.
+The timed shift simulation of the routed netlist (FF delays,
+``tests/scan/run_scan.sh`` with the final SPEF) shifts 64 bits through
+every chain with no mismatch and all 15,848 scan links passing. The delay
+table annotated 234,230 wires and 181,979 cell paths, with no cell missing
+and no wire left out; 2,176 cell paths have no matching path in the
+simulation models and are not simulated, and the macros' clock-to-output
+delays have no path in the macros' models either. This was run on the
+final database of run ``release_1_0``.
 
 7 Power and IR drop
 ===================
 
 Power at the workload (func mode, SS at 0.63 V, 120.6 us) is given in the
-next table. The activity comes from a simulation without cell delays, so
-glitch power is left out, and the macro figures are estimates from their
-Liberty.
+next table, from the sign-off run of release 1.0. The activity comes from a
+simulation without cell delays, so glitch power is left out, and the macro
+figures are estimates from their Liberty.
 
 =========================  ===========
 Group                      Power (mW)
 =========================  ===========
 Macros                     119.8
-Combinational cells        13.5
-Clock network              10.2
+Combinational cells        12.0
+Clock network              9.7
 Sequential cells           7.8
-Total                      151.2
+Total                      149.3
 =========================  ===========
 
-Leakage is 4.1 mW of the total. An instance draws about 240 mA at 0.63 V,
-and the four instances together about 605 mW.
+Leakage is 4.2 mW of the total. An instance draws about 237 mA at 0.63 V,
+and the four instances together about 597 mW.
 
-The static IR drop of the block, measured on the layout of run
-``full_pass_fifth``, is given in the next table, with ideal supplies at the
-M9 pin stripes. The drops rest on that run's power (149.69 mW at the
-workload) and are estimates for the same reason. The requirement is 3% a
-rail in all, and the drops of the block and the top add, so the top is left
-3% less the block's own drop.
+The static IR drop of the block on the layout of run ``release_1_0`` is
+given in the next table, with ideal supplies at the M9 pin stripes. The
+drops rest on the power above and are estimates for the same reason. The
+requirement is 3% a rail in all, and the drops of the block and the top
+add, so the top is left 3% less the block's own drop.
 
 =====  ==========  =========  ========================================  ==================
 Rail   Drop (%)    Drop (mV)  Worst at                                  Left for the top
 =====  ==========  =========  ========================================  ==================
-VDD    1.63        10.26      ``u_decoder.u_q2.u_macro``                1.37% (8.64 mV)
+VDD    1.63        10.2       ``u_decoder.u_q2.u_macro``                1.37% (8.7 mV)
                               (116.99, 19.10 um)
-VSS    1.57        9.86       ``clkbuf_2_2_0_core_clock``               1.43% (9.04 mV)
-                              (207.14, 130.68 um)
+VSS    2.01        12.6       ``clkbuf_leaf_111_core_clock``            0.99% (6.3 mV)
+                              (203.15, 130.68 um)
 =====  ==========  =========  ========================================  ==================
 
 On run ``full_pass_fourth`` VSS dropped 3.99% at the ``clk_core`` trunk
@@ -507,28 +512,24 @@ and of every macro (Hyalite-RMW Specification, section 7.4).
 8 Known open items
 ==================
 
-The block is not signed off. The sign-off run on the layout of run
-``full_pass_fifth`` gave ``SIGNOFF FAIL`` with 25 checks passing. IR drop,
-port skew and clock slew now pass. The open rows of the sign-off's pending
-list are the following, with that run's figures.
+The block is not signed off. Release 1.0 (record Release 1.0) passes every
+check of the sign-off run except the open rows of its pending list, which
+are the following, with the figures of run ``release_1_0``.
 
-- Slack. Setup misses by 28.2 ps at SS on 165 endpoints (TNS -1.05 ns),
-  160 of them behind the syndrome banks' ``fold_slot`` select net. The worst
-  path starts at the Q macro ``u_q2`` and is an estimate. Hold misses by
-  6.3 ps at FF on one endpoint inside the decoder, in both modes. The ECO
-  stage repairs these misses on extracted parasitics, but its detailed
-  route does not fit in memory, so it was not applied.
-- Electrical. 303 pins miss the slew limit at SS (177 at TT and FF), the
-  worst 0.51 ns at the scan-enable pins of cloned clock gates, and there is
-  no capacitance miss. 25 input ports meet logic with no buffer between.
-- Clocks. The project's targets miss on ``clk_core`` insertion (444.5 ps)
-  and skew (220.0 ps), ``clk_fab`` skew (134.4 ps) and the program-port
-  window (266.4 ps to 356.8 ps), and the macro clock offsets span -63.0 ps
-  to +61.0 ps from the mean against -80 ps to -40 ps. The port timing of
-  section 4 and the latencies of section 3 are from run
-  ``full_pass_fourth`` and were not measured again.
-- Planted faults ``slow_llr_branch`` and ``late_macro_clock``. They cannot
-  be judged until the clock insertion target and the offset table pass on a
-  clean copy. By hand, on the layout of run full_pass_second, the first
-  adds ``clk_llr`` skew (70.8 ps to 156.4 ps) to the failed targets and the
-  second takes ``u_decoder.u_q5.u_macro/rclk`` from 311.5 ps to 813.1 ps.
+- Clock insertion. ``clk_core`` reaches 389.5 ps against the 350 ps cap,
+  with a domain skew of 114.1 ps against 80 ps, and the program-port
+  registers span 267.2 to 351.4 ps against 280 to 350 ps (section 3.3).
+  The latest sinks are macro clock pins at the leaf level. The top sees
+  the latencies of section 3.2, which are what the views carry; the
+  insertion cap is the specification's, not a timing failure at the
+  ports, whose slack is positive everywhere (section 4.2).
+- Macro clock offsets. The 23 macros stand -78.7 to +63.1 ps from the
+  ``clk_core`` mean against the -80 to -40 ps of the plan, and 12 of the
+  30 rows of the offset table lie past the 350 ps cap. Setup and hold
+  meet at every corner with these offsets.
+- Record. The sign-off's record of figures keeps those of an older run and
+  is written only by a run that passes.
+
+The accuracy margins of section 4.3 were measured on an older layout. The
+macros have a typical view only, so every figure that includes a macro arc
+(macro paths, power and IR drop) is an estimate.

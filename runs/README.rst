@@ -59,6 +59,8 @@ macro_clock_feeds        cb6b553 [7]     global rt.   +21.0 ps        0     +10.
 full_pass_seventh        cb6b553         route        .               .     .         .         0    3 h 32 min, 37.8 GB peak
 full_pass_seventh        cb6b553         final        +18.4 ps        0     -3.0      .         0    13,553 um2 (cells)
 swap_seventh_layout      94b0bd6 [8]     ECO (swap)   +18.4 ps        0     +1.5      .         .    4 cells swapped, 8 min 36 s
+release_1_0              94b0bd6         ECO (swap)   +18.4 ps        0     +1.5      .         .    4 cells swapped, the same 4
+release_1_0              de219b0 [9]     final        +18.4 ps        0     +1.5      .         0    13,553 um2 (cells)
 =======================  ==============  ===========  ==============  ====  ========  ========  ===  ==============================
 
 TNS is in ns for the global-route runs. The clock-tree and global-route runs
@@ -154,4 +156,7 @@ sign-off run (setup at SS, hold at FF in shift mode), recorded in Seventh
 Full Pass, section 4. [8] ``swap_seventh_layout`` is the threshold swap
 ECO run on that routed layout with the scripts of commit 94b0bd6, recorded
 in Threshold Swap ECO; its figures are the stage's own sessions (sign-off
-constraints, one corner each), hold the worst of both modes at FF.
+constraints, one corner each), hold the worst of both modes at FF. [9] ``release_1_0`` continues the build of
+``full_pass_seventh`` at commit 94b0bd6 from the swap stage; its final row
+is the sign-off release run at commit de219b0 (hold at FF in both modes),
+recorded in Release 1.0.

@@ -97,9 +97,21 @@ of this run stopped in the SS session, where a path found before a swap was
 read after it (an assertion in the timer); the sessions now find each
 endpoint's path again after every swap and hold pins and cells by name.
 
-4 Not run
+4 In the chain
+==============
+
+The stage ran again in the chain, in run ``release_1_0`` (``make
+signoff`` at commit 94b0bd6 on the build of ``full_pass_seventh``), and
+swapped the same four cells with the same session figures. The final
+stage's report then read hold +1.4 ps on clk_scan (-2.0 ps before), and
+the release run's slack check passed 36 of 36 items: setup +18.4 ps at SS,
+hold +1.5 ps at FF (func and shift), against -3.8 ps before. Electrical
+passed 13 of 13, so the swaps added no slew or capacitance miss (record
+Release 1.0).
+
+5 Not run
 =========
 
-The run on the seventh layout wrote its database to a scratch folder and
-was not taken to the final stage or signed off; the chain's own run of the
-stage is in the release record (Release 1.0).
+The run ``swap_seventh_layout`` wrote its database to a scratch folder and
+was not taken further; the chain's run replaced it. The buffer-insertion
+ECO stage (``make eco``) was not run on this layout.
