@@ -615,7 +615,19 @@ higher in the tree by about its own delay. A gate that drives other gates has
 its gate loads split apart from its registers, at most five gates to a copy,
 and is split after the gates below it. A tree net takes moved gates, and
 clusters moved by the balance, only while it has fewer than 16 loads, about
-the tree builder's own leaf fanout. Every gate is an LVT ICGx4.
+the tree builder's own leaf fanout. Every gate is an SLVT ICGx4.
+
+A branch is a leaf buffer, or the topmost clock gate fed by a buffer. A gate
+behind another gate keeps its clock pin, because that pin carries the upper
+gate's enable. Before the cluster balance, any branch whose latest register
+lands more than 10 ps after its domain's median gets a feed buffer of its
+own (an SLVT BUFx12) beside the driver of an earlier tree net within 120 um.
+The feed is picked so that the latest register lands on the median, in up to
+three rounds on the measured delay, and a pick that would not land at least
+4 ps nearer than the branch already is, is not made. A net takes feed
+buffers while it has fewer than 20 loads, since a feed buffer adds about
+1 fF and no wire. The cluster balance then delays the clusters that lie more
+than 12 ps ahead of the median.
 
 Every clock net above the registers (trunk, tree levels, gate feeds and
 macro feeds) is routed with a non-default rule of double spacing on M2 to
@@ -657,16 +669,31 @@ match the sequencer's tree, and within 50 ps of the domain mean, which is
 the sign-off's port-skew bar (5% of the period). With the domain inside the
 window both hold without a branch of their own.
 
-Each macro clock pin has a buffer of its own, hung on the tree net whose
-arrival lands nearest 60 ps ahead of the register mean at SS. The offset is
-bounded at both corners. It must be early enough at FF that the macro's
-nearest input meets its 50 ps of hold, and no earlier at SS than its slowest
-input's setup allows. Tree delay at FF is about 0.64 of that at SS, so an
-offset of 40 ps at SS leaves about 26 ps at FF, which misses that hold by
-about 8 ps beside an early launching cluster. The range is -80 to -40 ps at
-SS. Hold is met without buffers from about -55 ps, so inputs of a macro
-between -55 and -40 ps get hold buffers. Every offset is listed in the
-offset table with its slack at both corners.
+Each macro gets two buffers of its own: a feed buffer (SLVT BUFx12) beside
+the driver of a register tree net within 200 um of its clock pin, and a pin
+buffer (SLVT BUFx24) at the pin. The feed buffer loads the tree net with
+about 1.2 fF and no wire, and the pin buffer drives the 25 to 50 fF of the
+macro's clock pin. The feed is the net whose arrival, with 50 ps for the
+pair and 0.45 ps per um from the feed driver to the pin buffer, lands
+nearest 60 ps ahead of the register mean at SS. Up to five rounds pick
+again on the measured delay of each pair, and a macro within 10 ps of the
+target keeps its feed. The offset is bounded at both corners. It must be
+early enough at FF that the macro's nearest input meets its 50 ps of hold,
+and no earlier at SS than its slowest input's setup allows. Tree delay at FF
+is about 0.64 of that at SS, so an offset of 40 ps at SS leaves about 26 ps
+at FF, which misses that hold by about 8 ps beside an early launching
+cluster. The range is -80 to -40 ps at SS. Hold is met without buffers from
+about -55 ps, so inputs of a macro between -55 and -40 ps get hold buffers.
+Every offset is listed in the offset table with its slack at both corners.
+
+The tree stage judges arrivals on placement estimates, with clock wires at
+M5. On the routed layout of run ``release_1_0`` each ``clk_core`` cluster
+arrived 30.1 ps earlier than its tree-stage estimate, with a standard
+deviation of 6.2 ps and extremes of 8.2 and 44.3 ps (1,087 clusters). The
+spread is therefore set at the tree stage, and routing does not widen it.
+A tree stage meets the routed cap of 350 ps when its latest register is at
+372 ps or less by the estimate, which leaves 8 ps for a cluster that routes
+late.
 
 8 Floorplan
 ===========

@@ -97,11 +97,12 @@ foreach {mux port} {u_clock_core clk_core u_clock_fab clk_fab u_clock_llr clk_ll
 # The gates drive the wire to their own tree's root. At x1 that took 110 ps
 # of slew at FF, and every ungated register was delayed to match, so each
 # gate gets the x4 cell. The RTL's gates are RVT, because only RVT has a
-# simulation model, and took 66 ps to their registers in a trial, so every
-# gate becomes LVT.
+# simulation model, and took 66 ps to their registers in a trial. LVT gates
+# still took 40 to 50 ps on the tree stage of run full_pass_seventh, and the
+# gated clusters were the latest of clk_core, so every gate becomes SLVT.
 foreach inst [$block getInsts] {
     if {[string match ICGx* [[$inst getMaster] getName]]} {
-        $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_L]
+        $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
     }
 }
 
@@ -330,34 +331,6 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
 
 
 # ------------------------------------------------------------------------------
-# Macro clock pins back on
-# ------------------------------------------------------------------------------
-
-# The ungated part of the register tree, found from its root through buffers
-set leaf_buffers {}
-set queue [list [$block findNet [lindex $macro_pins 0 1]]]
-while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set drives_register 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match BUF* $master] || [string match INV* $master]} {
-            lappend queue [[$inst findITerm Y] getNet]
-        } elseif {[string match *DF* $master]} {
-            set drives_register 1
-        }
-    }
-    if {$drives_register} {
-        lappend leaf_buffers [[$net getFirstOutput] getInst]
-    }
-}
-
-# ------------------------------------------------------------------------------
 # Clock gates moved up the tree
 # ------------------------------------------------------------------------------
 
@@ -479,6 +452,231 @@ unset_case_analysis [get_ports test_mode]
 puts "clock gates moved up the tree: [llength $gate_moves]"
 
 # ------------------------------------------------------------------------------
+# Late branches fed earlier
+# ------------------------------------------------------------------------------
+
+# The cluster balance delays early clusters, but it can take a late one up
+# by one net only, within 40 um and below the load limit. On the routed
+# layout of run release_1_0, 898 clk_core registers arrived after 350 ps, in
+# 73 clusters: most sat behind two clock gates in a row (the program bank's
+# gate and the gates below it, about 40 ps each), the rest behind a gate on a
+# leaf net of up to 117 um. The tree stage had put them 35 to 50 ps after
+# the median, and the move limits left them there (Hyalite-RMW Design
+# Review, section 7, fault 5).
+#
+# A branch is a leaf buffer, or the topmost clock gate whose clock comes from
+# a buffer; a gate behind another gate keeps its clock pin, which carries the
+# upper gate's enable. Each branch whose latest register lands more than
+# late_ceiling after its domain's median gets a feed buffer of its own: a
+# BUFx12 beside the driver of an earlier tree net, driving the branch's
+# input, picked so that the latest register lands late_goal after the
+# median. The feed adds one load and no wire to the upper net.
+set late_ceiling 10.0
+set late_goal 0.0
+set late_tolerance 8.0
+set late_reach [expr {120.0 * [$block getDefUnits]}]
+
+# A feed buffer stands beside the driver of its net, so it adds about 1 fF
+# and no wire. Nets at the move limit still take a few.
+set feed_load_limit [expr {$move_load_limit + 4}]
+set late_delay 25.0
+set late_wire_delay 0.30
+
+proc branch_input {pin} {
+    # The input pin of the branch above a register clock pin: the clock pin
+    # of the topmost gate on a buffer's net, or the input of the leaf buffer.
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    while {1} {
+        set driver [[$net getFirstOutput] getInst]
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set input [$driver findITerm CLK]
+        } elseif {[string match BUF* $master]} {
+            return [$driver findITerm A]
+        } else {
+            return ""
+        }
+        set net [$input getNet]
+        set upper [[$net getFirstOutput] getInst]
+        if {![string match ICG* [[$upper getMaster] getName]]} {
+            return $input
+        }
+    }
+}
+proc tree_nets {root} {
+    set nets {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend queue [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    return $nets
+}
+proc feed_distance {net x y} {
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    return [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / [[ord::get_db_block] getDefUnits]}]
+}
+proc pin_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+proc net_arrival {net} {
+    return [pin_arrival [$net getFirstOutput]]
+}
+
+proc median_of {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+set late_feeds {}
+set_case_analysis 0 [get_ports test_mode]
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set picks 0
+    set late_count 0
+    foreach root $root_nets {
+        set trunk [[[$root getFirstOutput] getInst] getName]
+        set clock ""
+        foreach {prefix domain} {u_clock_core_ clk_core u_clock_fab_ clk_fab u_clock_llr_ clk_llr} {
+            if {[string match ${prefix}* $trunk]} {
+                set clock $domain
+            }
+        }
+        if {$clock eq ""} {
+            error "root net [$root getName] is driven by $trunk, not by a trunk buffer"
+        }
+        set arrivals {}
+        set branches {}
+        foreach pin [register_clock_pins $clock] {
+            set arrival [get_property $pin arrival_max_rise]
+            lappend arrivals $arrival
+            set input [branch_input $pin]
+            if {$input eq ""} {
+                continue
+            }
+            set key [[$input getInst] getName]
+            if {![dict exists $branches $key] || [dict get $branches $key] < $arrival} {
+                dict set branches $key $arrival
+            }
+        }
+        set median [median_of $arrivals]
+        # Feeds hang on upper nets only. On a leaf net, whose buffer may be
+        # fed again later, they chained up to four feeds deep in a trial.
+        set candidates {}
+        foreach net [tree_nets $root] {
+            set driver [[$net getFirstOutput] getInst]
+            if {![string match BUF* [[$driver getMaster] getName]] ||
+                [string match clock_balance_* [$driver getName]] ||
+                [string match clock_early_feed_* [$driver getName]]} {
+                continue
+            }
+            set leaf 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+                    set leaf 1
+                    break
+                }
+            }
+            if {!$leaf} {
+                lappend candidates $net
+            }
+        }
+        dict for {name latest} $branches {
+            set excess [expr {$latest - $median - $late_goal}]
+            if {$latest - $median <= $late_ceiling && ![dict exists $late_feeds $name]} {
+                continue
+            }
+            if {abs($excess) <= $late_tolerance} {
+                continue
+            }
+            incr late_count
+            set inst [$block findInst $name]
+            set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+            set here [pin_arrival $input]
+            set want [expr {$here - $excess}]
+            lassign [$inst getLocation] x y
+            set delay $late_delay
+            if {[dict exists $late_feeds $name]} {
+                # Measured delay of this branch's own feed, less its wire term
+                set feed_buffer [dict get $late_feeds $name]
+                set feed_net [[$feed_buffer findITerm A] getNet]
+                set distance [feed_distance $feed_net $x $y]
+                set delay [expr {$here - [net_arrival $feed_net] - $late_wire_delay * $distance}]
+            }
+            # Nets below the branch would close a loop.
+            set below {}
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set below [tree_nets [[$inst findITerm Y] getNet]]
+            }
+            set best ""
+            foreach net $candidates {
+                if {$net in $below} {
+                    continue
+                }
+                if {[net_loads $net] >= $feed_load_limit} {
+                    continue
+                }
+                set arrival [net_arrival $net]
+                if {$arrival >= $here && ![dict exists $late_feeds $name]} {
+                    continue
+                }
+                set distance [feed_distance $net $x $y]
+                if {$distance * [$block getDefUnits] > $late_reach} {
+                    continue
+                }
+                set miss [expr {abs($arrival + $delay + $late_wire_delay * $distance - $want)}]
+                if {$best eq "" || $miss < $best_miss} {
+                    set best $net
+                    set best_miss $miss
+                }
+            }
+            # A pick that lands no nearer the goal than the branch is now
+            # would only add a buffer and its wire.
+            if {$best eq "" || $best_miss > abs($excess) - 4.0} {
+                continue
+            }
+            if {[dict exists $late_feeds $name]} {
+                set feed_buffer [dict get $late_feeds $name]
+                if {[[$feed_buffer findITerm A] getNet] eq $best} {
+                    continue
+                }
+                [$feed_buffer findITerm A] disconnect
+                [$feed_buffer findITerm A] connect $best
+            } else {
+                set index [dict size $late_feeds]
+                set feed_buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] clock_early_feed_$index]
+                set feed_net [odb::dbNet_create $block clock_early_feed_net_$index]
+                $feed_net setSigType CLOCK
+                $input disconnect
+                [$feed_buffer findITerm A] connect $best
+                [$feed_buffer findITerm Y] connect $feed_net
+                $input connect $feed_net
+                $feed_buffer setPlacementStatus PLACED
+                dict set late_feeds $name $feed_buffer
+            }
+            lassign [[[$best getFirstOutput] getInst] getLocation] fx fy
+            $feed_buffer setLocation $fx $fy
+            incr picks
+        }
+    }
+    puts "late branch round $round: $late_count branches off the goal, $picks picks"
+    global_connect
+    detailed_placement
+    if {!$picks} {
+        break
+    }
+}
+unset_case_analysis [get_ports test_mode]
+puts "late branches fed earlier: [dict size $late_feeds]"
+
+# ------------------------------------------------------------------------------
 # Cluster balance
 # ------------------------------------------------------------------------------
 
@@ -498,10 +696,6 @@ proc register_clusters {clock} {
         dict lappend clusters $driver [list $pin [get_property $pin arrival_max_rise]]
     }
     return $clusters
-}
-proc median_of {values} {
-    set sorted [lsort -real $values]
-    return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
 # A driver is a plain leaf when its net feeds only its cluster's registers.
@@ -566,7 +760,8 @@ for {set round 0} {$round < 2} {incr round} {
         } elseif {$leaf} {
             set net [$input getNet]
             set upper [[$net getFirstOutput] getInst]
-            if {![string match BUF* [[$upper getMaster] getName]] || [string match clock_balance_* [$upper getName]]} {
+            if {![string match BUF* [[$upper getMaster] getName]] || [string match clock_balance_* [$upper getName]] ||
+                [string match clock_early_feed_* [$upper getName]]} {
                 continue
             }
             set parent [[$upper findITerm A] getNet]
@@ -593,6 +788,10 @@ for {set round 0} {$round < 2} {incr round} {
 }
 puts "cluster balance: $balance_buffers buffers, $balance_moves moves"
 
+# ------------------------------------------------------------------------------
+# Macro clock pins back on
+# ------------------------------------------------------------------------------
+
 # Register latency at SS, for the macro offset, with the functional clocks
 # at the roots
 proc mean_register_arrival {clock} {
@@ -603,65 +802,53 @@ set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 set register_mean [mean_register_arrival clk_core]
 
-# Each macro gets a buffer of its own, placed beside the driver of its feed,
-# a tree net on the path up from the nearest leaf buffer. In run
-# full_pass_first the buffers stood at the macro pins, and their stubs of up
-# to 150 um loaded the upper tree nets and delayed whole branches of
-# registers by about 100 ps. The buffer now drives that wire. The first pick assumes
-# 55 ps of buffer and wire; the second uses the delay measured on the first,
-# and takes the feed whose arrival lands nearest 60 ps ahead of the
-# registers. The early clock brings read data out sooner and gives the macro
-# inputs the 50 ps of hold that their Liberty asks for. Tree delay at FF is
-# about 0.64 of that at SS, so 40 ps at SS left about 26 ps at FF, short of
-# that hold beside an early launching cluster, and 60 ps leaves about 38.
-# Run clock_tree_first took one pick only, and its wire to far feeds left
-# macros up to 97 ps late.
-set macro_offset  -60.0
+# Each macro gets two buffers of its own: a feed buffer beside the driver of
+# its tree net and a pin buffer at its clock pin. Pin buffers alone left
+# stubs that delayed register branches by about 100 ps in run
+# full_pass_first, and a feed buffer alone took up to 112 ps through the
+# wire into pins of 25 to 50 fF on the placement of run full_pass_sixth.
+#
+# The feed is the tree net whose arrival, with the delay of the pair, lands
+# nearest 60 ps ahead of the register mean. The early clock brings read data
+# out sooner and gives the macro inputs the 50 ps of hold that their Liberty
+# asks for. Tree delay at FF is about 0.64 of that at SS, so 40 ps at SS left
+# about 26 ps at FF, short of that hold beside an early launching cluster,
+# and 60 ps leaves about 38. The long feeds below keep less, 7 to 32 ps at
+# FF on that placement, because their wire does not speed up at FF.
+set macro_offset -60.0
 
-# A feed far up the tree left its buffer 230 um of wire to drive, and the
-# second pick, seeing the longer delay, chose a feed further up still. In a
-# trial the loader macros came 200 ps late at FF. Feeds are taken only
-# from drivers within macro_reach of the clock pin.
-set macro_reach [expr {60.0 * [$block getDefUnits]}]
-set macro_candidates {}
-foreach entry $macro_pins {
-    set iterm [lindex $entry 0]
-    set macro [$iterm getInst]
-    if {[dict exists $macro_candidates [$macro getName]]} {
-        continue
+# Any net that a tree buffer drives within macro_reach of the clock pin is a
+# candidate. The macros stand at the core edges: for 12 of them the nets
+# above the nearest leaf buffer, once the only candidates, arrived 25 to 43
+# ps after the target before any buffer delay, and for 7 the nearest net
+# that arrives by about 200 ps is 117 to 162 um away. A long wire now ends at
+# the pin buffer rather than at the pin.
+set macro_reach [expr {200.0 * [$block getDefUnits]}]
+
+# Register tree nets
+set tree_feeds {}
+foreach net [tree_nets [$block findNet [lindex $macro_pins 0 1]]] {
+    set driver [[$net getFirstOutput] getInst]
+    if {[$driver getMaster] eq [$db findMaster $clock_buffer] && ![string match clock_early_feed_* [$driver getName]]} {
+        lappend tree_feeds $net
     }
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    foreach buffer $leaf_buffers {
-        lassign [$buffer getLocation] buffer_x buffer_y
-        set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $buffer
-            set best_distance $distance
-        }
-    }
-    set candidates {}
-    set net [[$best findITerm A] getNet]
-    while {1} {
-        set driver [[$net getFirstOutput] getInst]
-        if {![string match BUF* [[$driver getMaster] getName]]} {
-            break
-        }
-        lassign [$driver getLocation] driver_x driver_y
-        if {[llength $candidates] && abs($driver_x - $x) + abs($driver_y - $y) > $macro_reach} {
-            break
-        }
-        lappend candidates [list $net [get_property [get_pins [$driver getName]/Y] arrival_max_rise]]
-        set net [[$driver findITerm A] getNet]
-    }
-    dict set macro_candidates [$macro getName] $candidates
 }
 
+# The feed buffer stays a BUFx12, since a BUFx24 there loads the upper tree
+# twice as much: it moved the register mean by 7.7 ps against 4.0 in a
+# trial. Pair delay at SS in the same trials: about 50 ps, plus 0.45 ps per
+# um from the feed driver to the pin buffer.
+set macro_buffer BUFx24_ASAP7_75t_SL
+set macro_pair_delay 50.0
+set macro_wire_delay 0.45
 proc pick_feed {candidates delay target} {
+    global macro_wire_delay
     set feed ""
     foreach candidate $candidates {
-        lassign $candidate net arrival
-        set miss [expr {abs($arrival + $delay - $target)}]
+        lassign $candidate net distance
+        set driver [[$net getFirstOutput] getInst]
+        set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+        set miss [expr {abs($arrival + $delay + $macro_wire_delay * $distance - $target)}]
         if {$feed eq "" || $miss < $feed_miss} {
             set feed $net
             set feed_miss $miss
@@ -670,47 +857,108 @@ proc pick_feed {candidates delay target} {
     return $feed
 }
 
+# Candidate feeds within reach
+set macro_candidates {}
+foreach entry $macro_pins {
+    set iterm [lindex $entry 0]
+    set macro [[$iterm getInst] getName]
+    if {[dict exists $macro_candidates $macro]} {
+        continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set candidates {}
+    set nearest ""
+    foreach net $tree_feeds {
+        set distance [feed_distance $net $x $y]
+        if {$distance * [$block getDefUnits] <= $macro_reach} {
+            lappend candidates [list $net $distance]
+        }
+        if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+            set nearest [list $net $distance]
+        }
+    }
+    if {![llength $candidates]} {
+        set candidates [list $nearest]
+    }
+    dict set macro_candidates $macro $candidates
+}
+
+# First pick and the buffer pairs
 set target [expr {$register_mean + $macro_offset}]
 set macro_buffers {}
 foreach entry $macro_pins {
     set iterm [lindex $entry 0]
-    set macro [$iterm getInst]
-    if {[dict exists $macro_buffers [$macro getName]]} {
-        $iterm connect [lindex [dict get $macro_buffers [$macro getName]] 1]
+    set macro [[$iterm getInst] getName]
+    if {[dict exists $macro_buffers $macro]} {
+        $iterm connect [lindex [dict get $macro_buffers $macro] 2]
         continue
     }
-    set feed [pick_feed [dict get $macro_candidates [$macro getName]] 55.0 $target]
-    lassign [[[$feed getFirstOutput] getInst] getLocation] x y
+    set feed [pick_feed [dict get $macro_candidates $macro] $macro_pair_delay $target]
     set index [dict size $macro_buffers]
-    set buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] macro_clock_buffer_$index]
+    set feed_buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] macro_clock_feed_$index]
+    set link [odb::dbNet_create $block macro_clock_link_$index]
+    set pin_buffer [odb::dbInst_create $block [$db findMaster $macro_buffer] macro_clock_buffer_$index]
     set net [odb::dbNet_create $block macro_clock_$index]
+    $link setSigType CLOCK
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    [$feed_buffer findITerm A] connect $feed
+    [$feed_buffer findITerm Y] connect $link
+    [$pin_buffer findITerm A] connect $link
+    [$pin_buffer findITerm Y] connect $net
+    lassign [[[$feed getFirstOutput] getInst] getLocation] x y
+    $feed_buffer setLocation $x $y
+    $feed_buffer setPlacementStatus PLACED
+    lassign [$iterm getAvgXY] found x y
+    $pin_buffer setLocation $x $y
+    $pin_buffer setPlacementStatus PLACED
     $iterm connect $net
-    dict set macro_buffers [$macro getName] [list $buffer $net $iterm]
+    dict set macro_buffers $macro [list $feed_buffer $pin_buffer $net $iterm]
 }
 global_connect
 detailed_placement
 
-# Second pick on the measured buffer and wire delay
-estimate_parasitics -placement
-foreach name [dict keys $macro_buffers] {
-    lassign [dict get $macro_buffers $name] buffer net iterm
-    set feed_pin [$buffer findITerm A]
-    set feed [$feed_pin getNet]
-    set latency [get_property [get_pins $name/[[$iterm getMTerm] getName]] arrival_max_rise]
-    set feed_arrival [get_property [get_pins [[[$feed getFirstOutput] getInst] getName]/Y] arrival_max_rise]
-    set delay [expr {$latency - $feed_arrival}]
-    set better [pick_feed [dict get $macro_candidates $name] $delay $target]
-    if {$better ne $feed} {
-        $feed_pin disconnect
-        $feed_pin connect $better
-        lassign [[[$better getFirstOutput] getInst] getLocation] x y
-        $buffer setLocation $x $y
+# Re-picks on the measured delay of each pair, against the register mean
+# with the macros on. Placement leaves a pin buffer up to 50 um from a pin
+# between two macros, so the wire term runs from the feed driver to the pin
+# buffer. A macro within macro_tolerance of the target keeps its feed, since
+# every move shifts the mean a little.
+set macro_tolerance 10.0
+for {set round 0} {$round < 5} {incr round} {
+    estimate_parasitics -placement
+    set target [expr {[mean_register_arrival clk_core] + $macro_offset}]
+    set moves 0
+    set outside 0
+    dict for {macro buffers} $macro_buffers {
+        lassign $buffers feed_buffer pin_buffer net iterm
+        set latency [get_property [get_pins $macro/[[$iterm getMTerm] getName]] arrival_max_rise]
+        if {abs($latency - $target) <= $macro_tolerance} {
+            continue
+        }
+        incr outside
+        if {$round == 4} {
+            continue
+        }
+        set feed [[$feed_buffer findITerm A] getNet]
+        lassign [$pin_buffer getLocation] x y
+        set feed_arrival [get_property [get_pins [[[$feed getFirstOutput] getInst] getName]/Y] arrival_max_rise]
+        set delay [expr {$latency - $feed_arrival - $macro_wire_delay * [feed_distance $feed $x $y]}]
+        set candidates [lmap candidate [dict get $macro_candidates $macro] {
+            list [lindex $candidate 0] [feed_distance [lindex $candidate 0] $x $y]
+        }]
+        set better [pick_feed $candidates $delay $target]
+        if {$better ne $feed} {
+            [$feed_buffer findITerm A] disconnect
+            [$feed_buffer findITerm A] connect $better
+            lassign [[[$better getFirstOutput] getInst] getLocation] x y
+            $feed_buffer setLocation $x $y
+            incr moves
+        }
     }
+    puts "macro feed round $round: $outside macros off the target, $moves moves"
+    if {!$moves} {
+        break
+    }
+    detailed_placement
 }
 unset_case_analysis [get_ports test_mode]
 detailed_placement
@@ -768,8 +1016,10 @@ set report [open $report_dir/4_cts_macro_clocks.txt w]
 foreach entry $macro_pins {
     set iterm [lindex $entry 0]
     set net [$iterm getNet]
-    set driver [[$net getFirstOutput] getInst]
-    set feed [[$driver findITerm A] getNet]
+    set feed $net
+    while {[string match macro_clock_* [$feed getName]]} {
+        set feed [[[[$feed getFirstOutput] getInst] findITerm A] getNet]
+    }
     puts $report [format "%-36s %-5s %-22s %s" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] [$net getName] [$feed getName]]
 }
