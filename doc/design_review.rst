@@ -774,12 +774,12 @@ The faults found are listed in the next table.
        earlier net. Every offset is checked at SS and FF at the tree stage,
        and setup of the macro's inputs is checked again whenever an offset is
        moved earlier, because setup at SS has only 2.6 ps in hand.
-     - Open in the flow. The change of record Macro Clock Feeds (macro
-       buffers placed after the balance, candidates within 200 um, a feed
-       and a pin buffer, five re-pick rounds) put 23 of 23 macros inside
-       -80 to -40 ps at SS at the tree stage of the seventh pass's
-       placement (-74.3 to -50.2 ps, against -78.7 to +79.6 ps) and met
-       hold at FF there; it was not routed.
+     - In part. The change of record Macro Clock Feeds (macro buffers
+       placed after the balance, candidates within 200 um, a feed and a
+       pin buffer, five re-pick rounds) is in the flow since commit
+       90e100d. It put 23 of 23 macros inside -80 to -40 ps at SS at the
+       tree stage of the seventh pass's placement (-68.2 to -40.9 ps in
+       run ``ct_late_upper``) and met hold at FF there; it was not routed.
    * - 5
      - Rule (b) says when a net refuses moved gates but not where a refused
        gate goes. The level-4 net that took 43 gates had 15 other loads, so
@@ -797,7 +797,10 @@ The faults found are listed in the next table.
        gate or cluster that still cannot be placed is reported with its
        arrival error, and the tree stage fails when any error exceeds the
        12 ps allowed to the earliest cluster.
-     - Open.
+     - In part. A late branch now gets a feed buffer of its own on an
+       upper net, outside the move limit (section 8, run
+       ``ct_late_upper``). Gates and clusters that find no feed are not
+       reported, and the stage does not fail on them.
    * - 6
      - Rule (b) counts loads but not wire. A gate is moved up to gain about
        its own delay, some 25 ps, yet a net of 15 loads can reach a gate
@@ -853,3 +856,301 @@ between tree levels, so a feed inside it exists in principle. The bottom-up
 order of rule (a) is sound, because the number of gate loads of a gate is
 known only after the gates below it are cloned, and the changed tree meets
 the skew and setup targets at the tree stage.
+
+8 Review of the branch feeds and macro feed pairs
+==================================================
+
+Section 7.4 of the Hyalite-RMW Specification was changed in four ways. Every
+clock gate is now an SLVT ICGx4. A branch whose latest register lands more
+than 10 ps after the median of its domain gets a feed buffer on an earlier
+upper net within 120 um. Each macro gets a feed buffer on a tree net within
+200 um and a pin buffer at its clock pin, aimed 60 ps ahead of the register
+mean at SS. A new paragraph relates the tree-stage estimate to the routed
+arrival and sets a tree-stage bound of 372 ps for the routed cap of 350 ps.
+
+The review read the Hyalite-RMW requirements and sections 7.1 to 7.4 of the
+Hyalite-RMW Specification, together with the figures of the changed tree
+stage on the same placement as the previous flow (placement estimates at SS
+with the late derate, in functional mode, before timing repair). No code, run
+record or other document was read and no tool was run. Skew is taken as the
+latest late arrival less the earliest early arrival, with the sign-off
+derates of 0.95 early and 1.05 late, so an early arrival is 0.905 times the
+late one. Where a case needs a figure that neither document gives, the
+assumed value is stated in the case. Every figure derived here is an
+estimate.
+
+The faults found are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 10 35 5
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The stage misses its own bound. With the median at 352.4 ps, 56
+       registers lie beyond 372.4 ps and the latest is at 376.0 ps, 4.0 ps
+       over 372 ps. No step after the feed rounds acts on late registers,
+       because the balance only delays early clusters. The bound also rests
+       on the mean shift of 30.1 ps, while the calibration has shifts as
+       small as 8.2 ps. A cluster at 372 ps with that shift routes at
+       363.8 ps, 13.8 ps over the cap, and the register at 376.0 ps routes at
+       367.8 ps. With a normal spread about one cluster in ten shifts by less
+       than the 22 ps that a cluster at 372 ps needs. If the 132 registers
+       above the 99th percentile (370.3 ps) form about ten clusters with
+       independent shifts, the chance that at least one routes over 350 ps
+       is about three in four.
+     - Serious
+     - Set the tree-stage bound at 358 ps (350 ps plus the smallest shift of
+       8.2 ps) and make the feed rule act on that bound. This needs the
+       domain about 14 ps lower, which the port driver, clock mux and trunk
+       can give, since they are 42 ps over their budgets in the insertion
+       table. Check the cap on the routed layout and correct misses with a
+       clock ECO.
+     - Open.
+   * - 2
+     - Section 7.4 states that routing does not widen the spread, but its
+       calibration gives each cluster its own shift, from 8.2 to 44.3 ps with
+       a standard deviation of 6.2 ps, so two clusters with equal estimates
+       can route 36.1 ps apart. At the tree stage the skew is 376.0 ps less
+       0.905 times 335.2 ps, which is 72.7 ps. If the latest cluster shifts
+       17.7 ps and the earliest 42.5 ps (two standard deviations each side of
+       the mean), the routed skew is 358.3 ps less 0.905 times 292.7 ps,
+       which is 93.5 ps, 13.5 ps over the 80 ps limit. At the extremes of the
+       calibration it is 104.6 ps.
+     - Serious
+     - Remove the statement and budget the shift spread at the tree stage.
+       With the latest register at 358 ps by the estimate (No. 1), two
+       standard deviations of shift keep the skew at 80 ps or less for an
+       earliest register at 331 ps or later. Measure the skew on the routed
+       layout with the sign-off derates.
+     - Open.
+   * - 3
+     - The feed rule takes any net that drives no register as an upper net.
+       It names neither the domain of the source net nor whether that net is
+       gated. Section 7.4 splits a gate that drives other gates into copies
+       that drive gates only, so the output of such a copy qualifies. Take
+       gates nested two deep above registers at about 336 ps, at about 35 ps
+       per gate and its wire, so that the top copy net arrives near 266 ps.
+       A feed beside it with 60 um of wire to a leaf branch at 372.0 ps lands
+       that branch at about 353 ps (266 ps plus 25 ps for the feed, taken as
+       half the macro pair, 27 ps for the wire and 35 ps for the branch).
+       That is on the median, so it is the pick, and the registers of the
+       branch then stop whenever the enable of an unrelated gate is low. In
+       shift mode ``scan_en`` opens every gate through its test enable, so
+       the scan shift simulation passes. The fault shows only in equivalence
+       checking or gate-level simulation of the netlist.
+     - Serious
+     - Take feed sources only from ungated nets of the same domain below its
+       clock mux, and trace each feed input back to the mux through buffers
+       before accepting it. Apply the same rule to macro feeds, whose wording
+       (a register tree net) admits gate outputs as well.
+     - Closed in the flow. The clock tree stage takes feed sources, for
+       branches and for macros, only from nets that it reaches from the
+       domain's trunk through buffers, so no gate output can be a source.
+       Section 7.4 of the specification now says so.
+   * - 4
+     - Section 7.4 scales a macro offset to FF by 0.64. That holds for cells
+       but not for the feed wire, whose delay is set by wire RC and is taken
+       here as unscaled at FF. Take a macro at the target of -60 ps with a
+       200 um feed, so that 90 ps of its 292.5 ps pin arrival is feed wire at
+       0.45 ps/um. At FF the remaining 202.5 ps scales to 129.6 ps and the pin
+       arrives at 219.6 ps, while the register mean is at 225.6 ps. The
+       offset at FF is -6.0 ps rather than -38.4 ps, 29 ps short of the
+       -35 ps (0.64 times -55 ps) at which the plan finds hold met without
+       buffers. A 100 um feed gives -22.2 ps, 13 ps short, and a wire that
+       scales by 0.8 still leaves the 200 um case 11 ps short. Only feeds
+       shorter than about 20 um keep a macro at -60 ps free of hold buffers.
+       Every other pin adds hold delay on its short inputs at FF, against the
+       10% hold-buffer budget.
+     - Serious
+     - Model each pair at both corners with its wire part kept apart, and
+       pick the feed against the FF hold bound as well as the SS target. Make
+       up delay with cells (a further buffer at the pin) rather than wire.
+     - In part. Hold at FF after the tree was +9.7 ps with 3,481 hold
+       buffers (2.70% of cell area) in run ``branch_feeds``, against
+       6,341 (4.80%) in the flow before. The pick still reads SS only.
+   * - 5
+     - A branch feed lands its branch on the median at SS through up to
+       120 um of wire, about 54 ps at 0.45 ps/um. At FF the cells scale by
+       0.64 and that wire does not, so a fed branch level with an unfed one at
+       SS arrives up to about 19.4 ps later at FF. Section 7.3 stitches a scan
+       link with no hold cell when its capture cluster is clocked no more than
+       5 ps after its launch cluster. It relies on about 30 ps of clock to QN
+       at FF to cover the SI hold time, the 10 ps uncertainty and the repair
+       margin. On a link from an unfed cluster into a fed one the capture is
+       19.4 ps late at FF, which leaves 0.6 ps for the SI hold time and the
+       derate, so the link fails hold in shift mode. Every short functional
+       path into a fed branch loses the same 19.4 ps at FF.
+     - Moderate
+     - Stitch the chains on FF arrivals as well as SS arrivals, applying the
+       5 ps rule to the larger difference. Carry the feed wire separately in
+       the FF estimate of the tree stage.
+     - In part. Hold repair after the tree covers both modes. In run
+       ``branch_feeds`` shift-mode hold at FF was +9.7 ps after the tree.
+       The chains are still ordered on SS arrivals.
+   * - 6
+     - The calibration comes from a routed tree without feeds, and section
+       7.4 itself records a 98 um leaf net that routed as 192 um around the
+       APP macro walls and rose 87 ps. Feeds are single wires of up to 120 um
+       for branches and 200 um for macros, estimated at their M5 length, and
+       near the APP macros they meet the same walls. A 120 um branch feed
+       routed at the same ratio (about 235 um) adds about 52 ps at 0.45 ps/um.
+       A branch placed on the median at 352.4 ps then routes at about 374 ps
+       after the mean shift, 24 ps over the cap. A 200 um macro feed at that
+       ratio adds about 86 ps and moves a macro at -60 ps to about +26 ps,
+       far outside the range of -80 to -40 ps.
+     - Moderate
+     - Estimate the feeds with a global route of the clock nets before the
+       rounds judge them, and shorten the search radius where the path
+       crosses a macro wall. Measure the shift of fed branches and macro
+       pairs separately on the next routed run.
+     - Open.
+   * - 7
+     - The offsets must be measured on the routed database at SS. At the tree
+       stage the latest macro is at -40.9 ps, 0.9 ps inside the range, and
+       the earliest at -68.2 ps, 11.8 ps inside. The register mean shifts
+       30.1 ps on routing, but each macro pair has its own shift, for which
+       no figure is given. If it varies as a cluster does (6.2 ps), the macro
+       at -40.9 ps leaves the range when its pair shifts 0.9 ps less than the
+       mean, which is close to even odds. The macro at -68.2 ps leaves it at a
+       shift of 41.9 ps, inside the observed 44.3 ps. The macro at -40.9 ps
+       also ended 19.1 ps from the target after five rounds, beyond the
+       10 ps that the rule accepts.
+     - Moderate
+     - Continue the rounds, or add a step that resizes the pin buffer, until
+       every macro is within 10 ps of the target, which leaves at least 10 ps
+       to each end of the range. Correct the routed offsets with a
+       pin-buffer ECO.
+     - Open.
+   * - 8
+     - The feed moves a whole branch and is aimed at its latest register, and
+       the balance moves whole clusters. Take a leaf branch whose registers
+       spread from 340.0 to 372.0 ps along its leaf wire, within the 45 ps
+       budget of that wire. The feed puts its latest register at 352.4 ps and
+       its earliest at 320.4 ps, 32 ps ahead of the median. If the balance
+       judges the cluster by its earliest register, it delays it by 20 ps and
+       the latest returns to 372.4 ps, over the 372 ps bound. If it does not,
+       the skew at the tree stage becomes 376.0 ps less 0.905 times 320.4 ps,
+       or 86.1 ps, 6.1 ps over. The tree-stage result also leaves the early
+       side open, with 319 registers more than 12 ps ahead of the median and
+       the earliest 17.2 ps ahead, so the window stated in section 7.4 is not
+       reached.
+     - Moderate
+     - Judge a branch by its earliest and its latest register, feed it only
+       when its spread fits between the median less 12 ps and the upper
+       bound, and split a wider branch by location before it is fed. Report
+       the early side after the balance as well as the late side.
+     - Open.
+   * - 9
+     - A topmost gate fed through up to 120 um of wire from a BUFx12 sees a
+       slower clock edge than from its old driver, and the delay of the
+       ICGx4 grows with input slew. The 4 ps test is made on the predicted
+       landing, before that is seen. Take a gate branch at 363.0 ps (10.6 ps
+       late) and a pick predicted at 358.4 ps, 4.6 ps nearer, so it is made.
+       If the slower edge adds more than 4.6 ps to the gate delay, the branch
+       ends later than it began, and no rule removes a feed. A correction of
+       20 ps also moves the clock pin of the gate 20 ps earlier, which takes
+       20 ps from the enable setup check at SS. At FF the feed wire makes the
+       pin relatively later, which takes up to 19.4 ps from the enable hold
+       check (No. 5). Neither check is part of the rounds. The plan sets no
+       slew limit on feed nets, although at 120 and 200 um they are the
+       longest single-driver clock wires in the tree, and sign-off checks
+       slew.
+     - Moderate
+     - Measure each feed in place, with the input slew of the branch, before
+       accepting it, and remove any feed that does not bring its branch 4 ps
+       nearer. Set a slew limit for feed nets, check it in each round, and
+       time the enable checks of fed gates in the same rounds.
+     - Open.
+   * - 10
+     - Each pick is predicted on the present load of its source net, but
+       several late branches near one early net can pick it in the same
+       round. A net with 4 loads can take 16 feeds before it reaches 20. At
+       an assumed 0.3 ps per fF for an SLVT BUFx12 at SS, 16 feeds of about
+       1 fF slow that net by about 4.8 ps. That cancels the 4 ps gain asked
+       of each pick and delays every other branch below the net, some of which
+       then cross the 10 ps line. Loads added in the third round are not
+       measured by the rule and the balance only delays early clusters, so a
+       branch pushed late in that round stays late. This fits the 131
+       branches still more than 8 ps off. The balance may also hang early
+       clusters on feed nets, which have a single load and are the most
+       eligible under the 16-load rule, and that slows a fed branch after its
+       last round. The macro rule has no load limit, and it gives the same
+       BUFx12 input as 1.2 fF where the branch rule gives 1 fF.
+     - Moderate
+     - Charge each pick with the feeds already placed on its net in the
+       round, and limit feeds to a few per net (for example four). Count macro
+       feeds against the same limit, keep feed nets out of the balance, and
+       measure once more after the third round.
+     - Open.
+   * - 11
+     - The program-port registers are kept in their window only by keeping
+       the domain inside it. If sign-off checks the 280 ps lower bound on the
+       early arrival, as it does for skew, a program-port register needs a
+       routed late arrival of at least 309.5 ps. A register at the balance
+       floor of 340.4 ps by the estimate routes at 310.3 ps with the mean
+       shift (early 280.8 ps, 0.8 ps of margin), and at 304.1 ps with a shift
+       one standard deviation larger (early 275.1 ps, 4.9 ps short). At the
+       earliest measured arrival (335.2 ps) it is 4.0 ps short even with the
+       mean shift. Lowering the domain for No. 1 makes this worse.
+     - Moderate
+     - Give the program-port registers their own clusters with a tree-stage
+       window of 352 to 358 ps. That meets 280 ps on the early arrival at a
+       shift two standard deviations above the mean, and 350 ps on the late
+       arrival at the smallest shift. State which derate each bound of the
+       window is checked with.
+     - Open.
+   * - 12
+     - The requirements ask that every offset be listed with the path that
+       needed it and its reason, and they name the FF hold paths that a read
+       offset opens as a known risk. The macro rule sets one target, 60 ps
+       ahead of the register mean, for all 23 macros and 29 pins, whatever
+       their paths, and section 7.4 names no path that needs it. For a macro
+       whose read paths meet setup with no offset, the table can give no
+       path, yet the offset still opens hold paths at FF that cost hold
+       buffers (No. 4).
+     - Moderate
+     - Derive each macro target from the setup slack of its read paths at
+       zero offset (the APP read to minimum commit path for the APP macros),
+       and give no pair to a macro that needs none. List the path and reason
+       for each pin in the offset table.
+     - Open.
+   * - 13
+     - The 23 macros have 29 clock pins, because each two-port 128x64 macro
+       has a read and a write clock, but the rule gives each macro one feed
+       and one pin buffer at the pin. If both pins share the pair, the wire
+       from the pin buffer to the second pin is outside the model. If each
+       pin gets its own pair, the two clocks of one macro can be picked up to
+       27.3 ps apart at SS (the measured range), and further apart at FF with
+       feeds of different length, so the timing between the ports of the
+       macro depends on the pick.
+     - Minor
+     - State that both pins of a two-port macro are fed from one feed net
+       with matched wire, and check the skew between the two pins at both
+       corners.
+     - Closed in the plan text. Both clock pins of a two-port macro hang on
+       one pin buffer. In run ``ct_late_upper`` the two pins of each Q
+       macro lay 0.1 ps apart at SS.
+
+Several cases did not fail. The median moved by 1.2 ps from the previous flow
+to the changed stage (353.6 to 352.4 ps), which is small against the 10 ps
+trigger and the 4 ps gain. The balance cannot move the median, because the
+registers it delays stay below it, and no oscillation from that cause was
+found. A feed taken from an ungated net below the clock mux carries
+``clk_scan`` in shift mode, and a feed into a topmost gate keeps its enable
+and test enable, so neither breaks shift mode. ``clk_fab`` and ``clk_llr``
+meet the insertion cap (232.7 and 210.1 ps) and have a skew of 46.0 and
+45.7 ps by the sign-off measure, which stays under 80 ps (77.9 and 77.6 ps)
+even with the extreme ``clk_core`` shifts applied. The ``clk_core`` skew at
+the tree stage is 72.7 ps, within 80 ps. Counting a gate and a buffer for each
+of the 1,087 clusters, the 249 feeds and about 50 macro buffers, the SLVT
+clock cells come to about 2,500, or about 5% of 52,000 instances, so the 35%
+cap is at risk only if the logic already uses about 30%. With the gates now
+SLVT like the buffers, gated and ungated branches scale alike between
+corners. Against the previous flow the latest register fell from 405.4 to
+376.0 ps, and the registers more than 20 ps after the median fell from 1,001
+to 56.

@@ -621,7 +621,9 @@ A branch is a leaf buffer, or the topmost clock gate fed by a buffer. A gate
 behind another gate keeps its clock pin, because that pin carries the upper
 gate's enable. Before the cluster balance, any branch whose latest register
 lands more than 10 ps after its domain's median gets a feed buffer of its
-own (an SLVT BUFx12) beside the driver of an earlier tree net within 120 um.
+own (an SLVT BUFx12) beside the driver of an earlier upper net of the same
+tree within 120 um. A source net is reached from the domain's trunk through
+buffers only and drives no register, so no gate output is ever a source.
 The feed is picked so that the latest register lands on the median, in up to
 three rounds on the measured delay, and a pick that would not land at least
 4 ps nearer than the branch already is, is not made. A net takes feed
@@ -670,8 +672,9 @@ the sign-off's port-skew bar (5% of the period). With the domain inside the
 window both hold without a branch of their own.
 
 Each macro gets two buffers of its own: a feed buffer (SLVT BUFx12) beside
-the driver of a register tree net within 200 um of its clock pin, and a pin
-buffer (SLVT BUFx24) at the pin. The feed buffer loads the tree net with
+the driver of a register tree net within 200 um of its clock pin, reached
+from the trunk through buffers only, and a pin buffer (SLVT BUFx24) at the
+pin. Both clock pins of a two-port macro hang on one pin buffer. The feed buffer loads the tree net with
 about 1.2 fF and no wire, and the pin buffer drives the 25 to 50 fF of the
 macro's clock pin. The feed is the net whose arrival, with 50 ps for the
 pair and 0.45 ps per um from the feed driver to the pin buffer, lands
@@ -689,11 +692,12 @@ Every offset is listed in the offset table with its slack at both corners.
 The tree stage judges arrivals on placement estimates, with clock wires at
 M5. On the routed layout of run ``release_1_0`` each ``clk_core`` cluster
 arrived 30.1 ps earlier than its tree-stage estimate, with a standard
-deviation of 6.2 ps and extremes of 8.2 and 44.3 ps (1,087 clusters). The
-spread is therefore set at the tree stage, and routing does not widen it.
-A tree stage meets the routed cap of 350 ps when its latest register is at
-372 ps or less by the estimate, which leaves 8 ps for a cluster that routes
-late.
+deviation of 6.2 ps and extremes of 8.2 and 44.3 ps (1,087 clusters). Most
+of the spread is therefore set at the tree stage, and the scatter of the
+shift widens it by about two standard deviations on each side once routed.
+A tree stage meets the routed cap of 350 ps on average when its latest
+register is at 372 ps or less by the estimate, and with that scatter when
+it is at about 360 ps.
 
 8 Floorplan
 ===========

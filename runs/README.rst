@@ -61,6 +61,17 @@ full_pass_seventh        cb6b553         final        +18.4 ps        0     -3.0
 swap_seventh_layout      94b0bd6 [8]     ECO (swap)   +18.4 ps        0     +1.5      .         .    4 cells swapped, 8 min 36 s
 release_1_0              94b0bd6         ECO (swap)   +18.4 ps        0     +1.5      .         .    4 cells swapped, the same 4
 release_1_0              de219b0 [9]     final        +18.4 ps        0     +1.5      .         0    13,553 um2 (cells)
+release_1_0              dadd096 [10]    final        +18.4 ps        0     +1.5      .         0    record written, SIGNOFF PASS
+release_1_0              d465fea [10]    final        +18.4 ps        0     +1.5      .         0    release run, SIGNOFF PASS
+ct_clock_base            d465fea [11]    clock only   .               .     .         .         .    clk_core 337.0-405.4 ps (est.)
+ct_late_first            before 90e100d  clock only   .               .     .         .         .    clk_core 321.0-427.4 ps (est.)
+ct_late_guard            before 90e100d  clock only   .               .     .         .         .    clk_core 342.4-394.4 ps (est.)
+ct_late_slvt             before 90e100d  clock only   .               .     .         .         .    clk_core 327.6-385.6 ps (est.)
+ct_late_chained          before 90e100d  clock only   .               .     .         .         .    clk_core 337.9-508.8 ps (est.)
+ct_late_upper            90e100d         clock only   .               .     .         .         .    clk_core 335.2-376.0 ps (est.)
+branch_feeds             90e100d         clock tree   -8.6 ps         -0.0  +9.7      .         .    13,147 um2 (cells)
+branch_feeds             90e100d         global rt.   +20.0 ps        0     +10.0     0         .    13,302 um2 (cells)
+ct_late_capped           after 90e100d   clock only   .               .     .         .         .    clk_core 331.8-381.4 ps (est.)
 =======================  ==============  ===========  ==============  ====  ========  ========  ===  ==============================
 
 TNS is in ns for the global-route runs. The clock-tree and global-route runs
@@ -160,3 +171,12 @@ constraints, one corner each), hold the worst of both modes at FF. [9] ``release
 ``full_pass_seventh`` at commit 94b0bd6 from the swap stage; its final row
 is the sign-off release run at commit de219b0 (hold at FF in both modes),
 recorded in Release 1.0.
+
+Rows of the tenth session: [10] the ``--record`` run (at dadd096 with the
+record's pending row taken out) and the release run after it judged the
+build of ``release_1_0``, recorded in Release 1.0, section 6. [11] The
+``ct_*`` rows ran the clock part of the tree stage only
+(``clock_tree_only.sh``) on the placement of ``full_pass_seventh``, 3 or 4
+threads; their last column is the clk_core register span at SS on placement
+estimates. ``branch_feeds`` is the full tree stage and global route of
+commit 90e100d on that placement. All are recorded in Clock Branch Feeds.

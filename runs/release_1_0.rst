@@ -11,35 +11,39 @@ Release 1.0
 =========
 
 Release 1.0 of Hyalite-RMW is the layout of run ``release_1_0``. Its
-verdict from ``signoff run signoff/hyalite_rmw.toml --release`` is::
+verdict from ``signoff run signoff/hyalite_rmw.toml --release`` at commit
+d465fea is::
 
-    SIGNOFF FAIL hyalite_rmw (not signed off): 30 passed; failed: record;
-    not applicable: frozen, antenna, levels
+    SIGNOFF PASS hyalite_rmw: 31 passed; not applicable: frozen, antenna,
+    levels
 
-The block is **not signed off**. The release run fails only ``record``,
-whose figures were recorded on run ``full_pass_second`` and may be written
-again only by a passing run; under the release bars that open item fails.
-The project's own clock targets, which the sign-off command does not judge,
-fail as well (section 4). The release run took 2 h 7 min beside two other
-runs.
+The first release run, at commit de219b0, ended ``SIGNOFF FAIL`` with 30
+checks passing and only ``record`` failing, because the record still held
+the figures of run ``full_pass_second``. A run with ``--record`` on the
+same build then wrote this layout's figures and passed, and the release
+run after it passed every check (section 6). The block is still **not
+signed off** under the requirements, for two reasons. The project's own
+clock targets, which the sign-off command does not judge, fail (section 4),
+and the build is not one ``make signoff`` from an empty build folder
+(section 2).
 
-=====================  =========================================================
-Item                   Value
-=====================  =========================================================
-RTL                    commit 911e378 (frozen since)
-Flow to detailed route commit cb6b553, run ``full_pass_seventh`` (a clean
-                       ``make signoff`` from an empty build folder)
-Flow from the swap ECO commit 94b0bd6 (``make signoff NUM_THREADS=8``)
-Release run            commit de219b0, ``signoff run --release`` on the same
-                       build, from a clone beside the project so that the lock
-                       of the locked limits was compared
-Outline                die 279.072 x 233.280 um, core 274.752 x 228.960 um
-Cells                  94,907 standard cells (fill, decap and taps left out),
-                       23 macros
-Views                  ``views/hyalite_rmw.lef`` and the Liberty at SS, TT and
-                       FF, committed at de219b0 and equal to the built ones
-                       (rebuilt check)
-=====================  =========================================================
+=======================  =========================================================
+Item                     Value
+=======================  =========================================================
+RTL                      commit 911e378 (frozen since)
+Flow to detailed route   commit cb6b553, run ``full_pass_seventh`` (a clean
+                         ``make signoff`` from an empty build folder)
+Flow from the swap ECO   commit 94b0bd6 (``make signoff NUM_THREADS=8``)
+Release run              commit de219b0, ``signoff run --release`` on the same
+                         build, from a clone beside the project so that the lock
+                         of the locked limits was compared
+Outline                  die 279.072 x 233.280 um, core 274.752 x 228.960 um
+Cells                    94,907 standard cells (fill, decap and taps left out),
+                         23 macros
+Views                    ``views/hyalite_rmw.lef`` and the Liberty at SS, TT and
+                         FF, committed at de219b0 and equal to the built ones
+                         (rebuilt check)
+=======================  =========================================================
 
 2 The run
 =========
@@ -132,10 +136,7 @@ Each open row of ``signoff/pending``, with its best figure and cause:
   inside at the tree stage but was not routed.
 - ``offset_table``: 12 of 30 rows past the 350 ps cap, up to 389.5 ps, for
   the causes of the two rows above.
-- ``hyalite_rmw:record``: the figures moved from those recorded on run
-  ``full_pass_second`` (setup +18.4 against -199.9 ps, cell area 13,553
-  against 14,022 um2, wire 962,130 against 1,085,000 um); ``--record`` is
-  run only on a passing run.
+
 
 The rows ``hyalite_rmw:slack`` and ``hyalite_rmw:faults:*`` were removed
 for this release: the swap ECO closed slack, and the planted clock faults
@@ -144,14 +145,44 @@ are now judged on the targets and rows that they touch.
 5 Not run or not checked
 ========================
 
-- ``signoff run --record``: run only on a passing run, so
-  ``runs/signoff.csv`` keeps the figures of run ``full_pass_second``.
 - The buffer-insertion ECO stage (``make eco``): its detailed route does
   not fit beside a second run (record ECO Memory); the swap ECO made it
   unnecessary on this layout.
-- The macro clock feed change (record Macro Clock Feeds) is not in the
-  flow; it was run to global route only.
+- The clock changes of record Clock Branch Feeds and the macro feed pairs
+  of record Macro Clock Feeds are in the flow since commit 90e100d but were
+  run to global route only; this layout was built without them.
 - The accuracy of the views against the block (Integration Notes,
   section 4.3) was measured on run ``full_pass_fourth`` and not again.
 - The macros have a typical view only, so macro paths, power and IR drop
   are estimates.
+
+6 Record and release runs
+=========================
+
+Both runs judged the build of run ``release_1_0`` from a clone beside the
+project, so that the lock of the locked limits was compared, with 10 and 9
+cores. The record run, at commit dadd096 with the record's pending row
+taken out, took 1 h 36 min (12.7 GB at its peak) and ended::
+
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS hyalite_rmw: 30 passed; not applicable: frozen, antenna, levels, record
+
+Its ``runs/signoff.csv`` was committed as d465fea. The release run at that
+commit took 1 h 37 min (13.0 GB) and ended::
+
+    PASS  faults       7 of 7 items passed, 547 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS hyalite_rmw: 31 passed; not applicable: frozen, antenna, levels
+
+The recorded figures moved from run ``full_pass_second`` as the next table
+shows.
+
+====================  ======================  ======================
+Figure                ``full_pass_second``    ``release_1_0``
+====================  ======================  ======================
+Setup slack           -199.9 ps               +18.4 ps
+Hold slack            -9.4 ps                 +1.5 ps
+Cell area             14,021.5 um2            13,553.2 um2
+Wire length           1,084,960 um            962,135 um
+Power                 151.3 mW                149.3 mW
+====================  ======================  ======================

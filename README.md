@@ -10,11 +10,14 @@ macros and is placed four times in the controller.
 
 ## Status
 
-This is release 1.0 of the block, and the block is **not signed off**:
-the release run ends `SIGNOFF FAIL` with 30 checks passing and only
-`record` failing, and the project's own clock targets fail. Every figure
-below comes from run `release_1_0` unless a row names another run (record
-Release 1.0).
+This is release 1.0 of the block. Its release run, `signoff run
+signoff/hyalite_rmw.toml --release` at commit d465fea, ends `SIGNOFF PASS`
+with 31 checks passing, after a `--record` run wrote this layout's figures
+into `runs/signoff.csv`. The block is still **not signed off** as the
+requirements define it, because the project's own clock targets fail and
+the build is not one `make signoff` from an empty build folder. Every
+figure below comes from run `release_1_0` unless a row names another run
+(record Release 1.0).
 
 Run `release_1_0` continues the clean `make signoff` of commit cb6b553 (run
 `full_pass_seventh`: synthesis to detailed route from an empty build
@@ -36,11 +39,16 @@ scan enable check, the read-back of the views, the timed scan shift and the plan
 Open: clk_core insertion (389.5 ps against 350 ps) and skew (114.1 ps
 against 80 ps), the program-port window (267.2 to 351.4 ps against 280 to
 350 ps), the macro clock offsets (-78.7 to +63.1 ps against -80 to
--40 ps) and the 12 offset-table rows past the insertion cap; the
-sign-off's record of figures, kept from an older run until a run passes.
-These are the pending rows `clock_insertion`, `clock_offsets`,
-`offset_table` and `hyalite_rmw:record`, each with its best figure,
-cause and attempts.
+-40 ps) and the 12 offset-table rows past the insertion cap. These are the
+pending rows `clock_insertion`, `clock_offsets` and `offset_table`, each
+with its best figure, cause and attempts. Since commit 90e100d the flow
+feeds late clock branches from upper tree nets, uses SLVT clock gates and
+gives each macro a feed and pin buffer pair (records Clock Branch Feeds
+and Macro Clock Feeds). On the placement of this run that took the latest
+clk_core register at the tree stage from 405.4 to 376.0 ps by the
+estimate, with every macro inside its range, and met setup and hold at
+global route; it has not been routed, so the release layout does not have
+it.
 
 ![Block picture](runs/release_1_0.png)
 
@@ -55,6 +63,7 @@ checks run by its `make signoff`.
 
 | Target | Limit | `release_1_0` | Source |
 |---|---|---|---|
+| Sign-off verdict | `SIGNOFF PASS` under the release bars | `SIGNOFF PASS`, 31 passed (release run at d465fea) | sign-off run |
 | Page time at three iterations | 7,600 cycles or fewer | 7,488 cycles (18 of 18 items) | sign-off bench |
 | RTL coverage, mutants | pass | pass (lines 98.9%, branches 98.2%, mutants 96.7%, control mutants 90%) | sign-off coverage, mutants |
 | Equivalence, rtl match, structure | pass | pass | sign-off equiv, rtl, structure |
@@ -82,19 +91,21 @@ checks run by its `make signoff`.
 
 ## Open items
 
-- Sign-off. The release run fails only its `record` check, whose figures
-  were recorded on run `full_pass_second` and may be written again only
-  by a passing run. The block is not signed off while the project's own
-  clock targets below fail.
+- Sign-off. The release run passes, but the block is not signed off while
+  the project's own clock targets below fail.
 - Clocks: clk_core insertion 389.5 ps against the 350 ps cap and skew
   114.1 ps against 80 ps; program-port registers 267.2 to 351.4 ps against
   280 to 350 ps; macro clock offsets -78.7 to +63.1 ps against -80 to
   -40 ps; 12 of 30 offset-table rows past the cap (pending rows
-  `clock_insertion`, `clock_offsets`, `offset_table`). The latest sinks
-  are macro clock pins at the leaf level. The macro feed change of record
-  Macro Clock Feeds put all 23 macros inside their window at the tree stage
-  and kept timing at global route, but it was not routed and is not in the
-  flow.
+  `clock_insertion`, `clock_offsets`, `offset_table`). The routed arrival
+  of each cluster follows its tree-stage estimate at -30.1 ps (standard
+  deviation 6.2 ps), so the tail is set at the tree stage. The flow of
+  commit 90e100d reached 376.0 ps there, 4 ps over the specification's
+  bound for the cap, and was run to global route only (record Clock Branch
+  Feeds). Its review (Hyalite-RMW Design Review, section 8) leaves ten of
+  thirteen faults open, among them the slew of long feed wires at a gate's
+  clock pin, the FF offsets of long macro feeds and the load of several
+  feeds on one net.
 - Release process: the release run is not one `make signoff` from an empty
   build folder; the stages to detailed route come from the clean run of
   commit cb6b553, and the stages from the swap ECO on were run at commit
@@ -108,7 +119,8 @@ checks run by its `make signoff`.
   the swap ECO cannot slow, and 3.1 ps on `llr_tvalid` in shift mode.
 - Hyalite-RMW Design Review, section 6 (the scan re-stitch), leaves faults
   1 to 4 open, and section 7 (the load limit on clock-tree moves) leaves
-  all eight open in the flow.
+  seven of eight open in the flow (fault 4, the macro feeds, is in the flow
+  since commit 90e100d but not routed).
 - The accuracy of the views against the block (Integration Notes, section
   4.3) was measured on run `full_pass_fourth` only.
 - The timed scan shift does not simulate the macros' clock-to-output
