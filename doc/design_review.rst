@@ -1008,7 +1008,10 @@ The faults found are listed in the next table.
        rounds judge them, and shorten the search radius where the path
        crosses a macro wall. Measure the shift of fed branches and macro
        pairs separately on the next routed run.
-     - Open.
+     - Open, and shown in run ``branch_feeds``. On a global route of its
+       tree-stage database every clk_core cluster rose 30.0 ps over its
+       tree-stage estimate (6.1 ps sd), against 5.9 ps without feeds. The
+       trunk took 45.7 ps instead of 25.9 ps.
    * - 7
      - The offsets must be measured on the routed database at SS. At the tree
        stage the latest macro is at -40.9 ps, 0.9 ps inside the range, and
@@ -1086,7 +1089,9 @@ The faults found are listed in the next table.
        round, and limit feeds to a few per net (for example four). Count macro
        feeds against the same limit, keep feed nets out of the balance, and
        measure once more after the third round.
-     - Open.
+     - Open, and shown in run ``branch_feeds``. Upper nets carried four and
+       eight loads where the builder left two. Four feeds a net at most
+       (run ``ct_late_capped``) left the tail later.
    * - 11
      - The program-port registers are kept in their window only by keeping
        the domain inside it. If sign-off checks the 280 ps lower bound on the

@@ -512,9 +512,9 @@ and of every macro (Hyalite-RMW Specification, section 7.4).
 8 Known open items
 ==================
 
-The block is not signed off. Release 1.0 (record Release 1.0) passes every
-check of the sign-off run except the open rows of its pending list, which
-are the following, with the figures of run ``release_1_0``.
+The block is not signed off. The release run of Release 1.0 (record
+Release 1.0) gives ``SIGNOFF PASS``, but the project's own clock targets
+fail. They are the following, with the figures of run ``release_1_0``.
 
 - Clock insertion. ``clk_core`` reaches 389.5 ps against the 350 ps cap,
   with a domain skew of 114.1 ps against 80 ps, and the program-port
@@ -527,8 +527,6 @@ are the following, with the figures of run ``release_1_0``.
   ``clk_core`` mean against the -80 to -40 ps of the plan, and 12 of the
   30 rows of the offset table lie past the 350 ps cap. Setup and hold
   meet at every corner with these offsets.
-- Record. The sign-off's record of figures keeps those of an older run and
-  is written only by a run that passes.
 
 The accuracy margins of section 4.3 were measured on an older layout. The
 macros have a typical view only, so every figure that includes a macro arc

@@ -695,9 +695,12 @@ arrived 30.1 ps earlier than its tree-stage estimate, with a standard
 deviation of 6.2 ps and extremes of 8.2 and 44.3 ps (1,087 clusters). Most
 of the spread is therefore set at the tree stage, and the scatter of the
 shift widens it by about two standard deviations on each side once routed.
-A tree stage meets the routed cap of 350 ps on average when its latest
-register is at 372 ps or less by the estimate, and with that scatter when
-it is at about 360 ps.
+A tree stage without branch feeds meets the routed cap of 350 ps on
+average when its latest register is at 372 ps or less by the estimate, and
+with that scatter when it is at about 360 ps. With branch feeds the global
+route's estimate rose 30 ps over the tree stage's, against 6 ps without
+them, so the cap is judged on the global-route estimate, which followed the
+routed layout at -36.0 ps with a standard deviation of 5.8 ps.
 
 8 Floorplan
 ===========

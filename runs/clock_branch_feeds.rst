@@ -21,7 +21,10 @@ placement of run ``full_pass_seventh`` the latest register at the tree
 stage fell from 405.4 to 376.0 ps and every macro stayed inside its range.
 That is 4 ps over the bound that the specification now derives for the
 routed cap, so the cap is not yet shown to be met. The change was run to
-global route (section 5) and was not detail-routed.
+global route (section 5), where its own estimate of the clock arrivals rose
+30 ps over the tree stage's, through a slower trunk and feed loads on the
+upper nets, and gave no gain on the latest register. It was not
+detail-routed.
 
 2 Routed against tree stage
 ===========================
@@ -144,14 +147,65 @@ Overflow                                 0                     0                
 All three met setup and hold at their margins. The 249 branch feeds and
 SLVT gates cost 30,574 um (2.7%) more wire than the macro feeds alone and
 373 hold buffers, and the hold-buffer share stays near half of the flow's.
-The clock arrivals were not measured at this stage.
+The clock arrivals were then measured on a global route of each stage's
+database, made again with the stage's settings (``clock_cluster_arrivals.tcl``
+with ``global_route``, 4 threads). The same measure on run
+``full_pass_seventh`` against its routed layout (run ``release_1_0``) reads:
+
+.. code-block:: text
+
+    routed less tree, latest       1087  mean   -36.0  sd   5.8  min   -64.5  max   -25.3
+    correlation 0.927, slope 0.802
+
+so the global-route estimate predicts the routed order better than the
+tree stage's. The next table gives the clk_core registers by that estimate.
+
+=======================================  =====================  =====================
+Figure                                   full_pass_seventh      branch_feeds
+=======================================  =====================  =====================
+clk_core min / max / mean, global route  338.0 / 435.0 / 362.5  362.5 / 434.3 / 382.2
+Rise from the tree stage, mean (sd)      +5.9 (6.6) ps          +30.0 (6.1) ps
+clk_core min / max / mean, routed        297.0 / 373.2 / 326.5  not routed
+=======================================  =====================  =====================
+
+By the global-route estimate the change gains nothing on the latest
+register and puts the mean 19.7 ps later, so it is not shown to improve the
+routed tree. Every cluster rose about 30 ps from the tree stage, ungated
+ones too (+28.1 ps against +2.2 ps before). A chain of the register tree at
+global route shows where:
+
+.. code-block:: text
+
+    full_pass_seventh
+    u_clock_core_trunk12783   BUFx24_ASAP7_75t_SL  in  39.7 out  66.5  fo 2
+    clkbuf_regs_0_            BUFx12_ASAP7_75t_SL  in  92.4 out 125.7  fo 1
+    clkbuf_0_core_clock_regs  BUFx12_ASAP7_75t_SL  in 126.2 out 153.8  fo 2
+    clkbuf_1_1_0_core_clock_regs                   in 158.0 out 186.0  fo 2
+    branch_feeds
+    u_clock_core_trunk12783   BUFx24_ASAP7_75t_SL  in  39.7 out  65.6  fo 2
+    clkbuf_regs_0_            BUFx12_ASAP7_75t_SL  in 111.3 out 149.3  fo 1
+    clkbuf_0_core_clock_regs  BUFx12_ASAP7_75t_SL  in 149.8 out 179.5  fo 4
+    clkbuf_1_0_0_core_clock_regs                   in 184.3 out 216.4  fo 8
+
+The 141 um trunk took 45.7 ps instead of 25.9 ps, and the upper nets
+carried the feed buffers (four and eight loads where the builder left two).
+The tree stage estimates every clock wire at M5 and places each feed buffer
+beside its driver; once legalized and routed, the feeds add wire on the
+upper nets, and the trunk, which shares M4 to M7 with 249 new spaced feed
+nets, routed slower. The next change must hold the trunk and the upper
+nets to their tree-stage delay (a fixed layer for the trunk, feeds only on
+the lower upper levels, or a feed count a net) and be judged on the
+global-route estimate rather than the tree stage's.
 
 6 Open points
 =============
 
 The specification's bound for the routed cap is 372 ps at the tree stage on
 average, and about 360 ps once the scatter of the routed shift is counted.
-The stage reached 376.0 ps, so the cap is not shown to be met. Detailed
+The stage reached 376.0 ps, and the global-route estimate (section 5) rose
+30 ps above the tree stage's, against 6 ps before, so the change is not
+shown to improve the routed tree and the bound itself holds only for a
+tree stage without feeds. Detailed
 routing, extraction and sign-off were not run with the change. The review of
 the changed plan (Hyalite-RMW Design Review, section 8) found faults that
 stay open, among them the slew of long feed wires at a gate's clock pin, the

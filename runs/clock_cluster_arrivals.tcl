@@ -3,10 +3,11 @@
 # Register clock arrivals by cluster driver, at SS
 # ------------------------------------------------------------------------------
 
-# Usage: BUILD_DIR=<scratch> CLUSTER_DB=<odb> CLUSTER_SPEF=<spef or empty>
-#        CLUSTER_OUT=<tsv> openroad -no_init -exit runs/clock_cluster_arrivals.tcl
+# Usage: BUILD_DIR=<scratch> CLUSTER_DB=<odb> CLUSTER_SPEF=<spef, global_route
+#        or empty> CLUSTER_OUT=<tsv> openroad -no_init -exit runs/clock_cluster_arrivals.tcl
 # Without a SPEF the parasitics are the tree stage's own placement estimates
-# (clock wires at M5). One row a cluster driver: driver pin, clock, cell,
+# (clock wires at M5); with global_route they come from a global route of
+# the database with the settings of the global-route stage. One row a cluster driver: driver pin, clock, cell,
 # sinks, latest, earliest and mean late arrival (ps), half-perimeter of the
 # driven net (um, -1 where the net name does not resolve) and clock gates on
 # the way up to the root.
@@ -16,7 +17,15 @@ read_db $env(CLUSTER_DB)
 foreach lib $liberty_files {
     read_liberty $lib
 }
-if {$env(CLUSTER_SPEF) ne ""} {
+if {$env(CLUSTER_SPEF) eq "global_route"} {
+    # The global route of the stage again, with its layers and adjustment
+    source $platform_dir/setRC.tcl
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2-M7 0.15
+    pin_access
+    global_route -congestion_iterations 30 -allow_congestion
+    estimate_parasitics -global_routing
+} elseif {$env(CLUSTER_SPEF) ne ""} {
     read_spef $env(CLUSTER_SPEF)
 } else {
     source $platform_dir/setRC.tcl

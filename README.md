@@ -47,8 +47,11 @@ gives each macro a feed and pin buffer pair (records Clock Branch Feeds
 and Macro Clock Feeds). On the placement of this run that took the latest
 clk_core register at the tree stage from 405.4 to 376.0 ps by the
 estimate, with every macro inside its range, and met setup and hold at
-global route; it has not been routed, so the release layout does not have
-it.
+global route. By the global route's own estimate, however, the clk_core
+arrivals rose 30 ps over the tree stage's (6 ps before), through a slower
+trunk and the feeds' load on the upper nets, so the change is not shown to
+improve the routed tree. It has not been routed, and the release layout
+does not have it.
 
 ![Block picture](runs/release_1_0.png)
 
@@ -101,11 +104,12 @@ checks run by its `make signoff`.
   of each cluster follows its tree-stage estimate at -30.1 ps (standard
   deviation 6.2 ps), so the tail is set at the tree stage. The flow of
   commit 90e100d reached 376.0 ps there, 4 ps over the specification's
-  bound for the cap, and was run to global route only (record Clock Branch
-  Feeds). Its review (Hyalite-RMW Design Review, section 8) leaves ten of
-  thirteen faults open, among them the slew of long feed wires at a gate's
-  clock pin, the FF offsets of long macro feeds and the load of several
-  feeds on one net.
+  bound for the cap, and was run to global route only, where its estimate
+  rose 30 ps over the tree stage's and gave no gain on the latest register
+  (record Clock Branch Feeds). Its review (Hyalite-RMW Design Review,
+  section 8) leaves nine of thirteen faults open, among them the slew of
+  long feed wires at a gate's clock pin, the FF offsets of long macro feeds
+  and the load of several feeds on one net, which global route showed.
 - Release process: the release run is not one `make signoff` from an empty
   build folder; the stages to detailed route come from the clean run of
   commit cb6b553, and the stages from the swap ECO on were run at commit
