@@ -713,6 +713,31 @@ resistance-aware guides is not yet measured, so the cap is judged on the
 stage's own estimate, which it writes for each corner, until a routed
 layout of the flow gives the relation.
 
+The arrivals are trimmed on the routed layout, before the swap stage repairs
+hold. Every clock cell is SLVT, and a cell swapped to a slower flavour keeps
+its outline and wires, so a leaf clock gate, a leaf buffer or a macro's pin
+buffer can be made later without a new route. The steps at SS are given in
+the next table, measured on the global route of the tree of commit 90e100d.
+
+==============  =============  =============
+Cell            SLVT to LVT    LVT to RVT
+==============  =============  =============
+ICGx4           +8 ps          +14 ps
+BUFx12          +6 ps          +9 ps
+BUFx24          +11 ps         +22 ps
+==============  =============  =============
+
+A cell is slowed one step at a time while any of its registers arrives
+earlier than 77 ps before the domain's latest register (the skew bar less
+3 ps) or, for a program-port register, earlier than 283 ps. A pin buffer is
+slowed while its macro is clocked more than 77 ps ahead of the register
+mean. Only cells whose every load is a register or a macro clock pin are
+slowed. A step is kept when no register passes 347 ps or the latest
+register, no program-port register passes 347 ps, no macro comes later than
+43 ps ahead of the mean, the slew at the cell's sinks stays under 60 ps at
+SS (or under what it was), and setup, slew and capacitance are no worse.
+The trim only delays, so it cannot meet the cap where the tree misses it.
+
 8 Floorplan
 ===========
 

@@ -4,7 +4,8 @@
 # Rounds of the threshold-voltage swap ECO (flow/eco_swap.tcl)
 # ------------------------------------------------------------------------------
 # Usage: flow/eco_swap.sh BUILD_DIR
-# Reads BUILD_DIR/5_2_route.odb, writes BUILD_DIR/5_3_swap.odb. Each round
+# Reads BUILD_DIR/5_2_route.odb, writes BUILD_DIR/5_3_swap.odb. A first
+# session trims the clk_core arrivals at SS (phase trim). Each round
 # scans both sign-off modes at SS, TT and FF in six sessions side by side,
 # each with one corner loaded, and applies the swaps that they list. The
 # stage ends when a round lists none and fails after five rounds, or when
@@ -27,9 +28,23 @@ ECO_PHASE=extract $openroad flow/eco.tcl > "$logs/5_3_swap_extract.log" 2>&1 \
     || { tail -20 "$logs/5_3_swap_extract.log"; exit 1; }
 spef=$build/5_2_route.spef
 
-cp "$build/5_2_route.odb" "$work/round0.odb"
 report=$reports/5_3_swap.txt
 : > "$report"
+
+# The clock trim comes first, so that the hold rounds see the clock that
+# is kept (flow/eco_swap.tcl, phase trim).
+SWAP_PHASE=trim SWAP_DB=$build/5_2_route.odb SWAP_SPEF=$spef SWAP_OUT=$work/trim.txt \
+    SWAP_WRITE=$work/round0.odb NUM_THREADS=$threads \
+    $openroad flow/eco_swap.tcl > "$logs/5_3_swap_trim.log" 2>&1 \
+    || { tail -20 "$logs/5_3_swap_trim.log"; exit 1; }
+if ! grep -q '^trims ' "$work/trim.txt" || [ ! -s "$work/round0.odb" ]; then
+    echo "eco_swap: the clock trim ended without its list or its database"
+    exit 1
+fi
+{
+    echo "clock trim at SS, functional mode: $(awk '$1 == "trims" {print $2}' "$work/trim.txt") steps"
+    grep -E '^(limits|figures|trim|short) ' "$work/trim.txt" | sed 's/^/    /'
+} >> "$report"
 round=0
 while :; do
     pids=()

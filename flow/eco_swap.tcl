@@ -7,6 +7,15 @@
 # obstructions and differ only in the threshold layers, so a swap from SLVT
 # to LVT or from LVT to RVT slows a cell without a new route. The stage
 # runs in sessions chosen by SWAP_PHASE:
+#   trim   the clk_core arrivals at SS in functional mode, before the hold
+#          rounds. Every clock cell of the tree is SLVT, so a clock gate or
+#          buffer can only be slowed, by about 6 to 22 ps a step at SS. It
+#          slows the leaf cells of registers that arrive too early for the
+#          skew bar or for the program-port window, and the buffers of
+#          macros clocked earlier than their offset range, never past the
+#          insertion cap, the latest register or the clock slew bar, and
+#          never at a cost in setup; it writes SWAP_WRITE and its list to
+#          SWAP_OUT.
 #   scan   one mode (SWAP_MODE, func or shift) at one corner (SWAP_CORNER,
 #          ss, tt or ff), with only that corner's views loaded. It lists
 #          every hold endpoint under the margin, tries swaps in the timer
@@ -19,7 +28,7 @@
 source flow/platform.tcl
 
 set phase $::env(SWAP_PHASE)
-if {$phase ni {scan apply}} {
+if {$phase ni {trim scan apply}} {
     error "eco_swap: unknown SWAP_PHASE $phase"
 }
 
@@ -83,6 +92,288 @@ if {$phase eq "apply"} {
         close $stream
     }
     puts "eco_swap: $applied cells swapped"
+    write_db $::env(SWAP_WRITE)
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Trim: clk_core arrivals at SS in functional mode
+# ------------------------------------------------------------------------------
+
+if {$phase eq "trim"} {
+    # The windows are the project's targets (scripts/targets/limits.tcl and
+    # the macro group of scripts/targets/offsets.tcl), aimed at with a margin.
+    source scripts/targets/limits.tcl
+    namespace eval ::offsets_file {source scripts/targets/offsets.tcl}
+    set macro_group ""
+    foreach group $::offsets_file::scheduled_offsets {
+        if {[dict get $group name] eq "sram_macros"} {
+            set macro_group $group
+        }
+    }
+    if {$macro_group eq ""} {
+        error "eco_swap: the offsets file has no sram_macros group"
+    }
+    set macro_offset [dict get $macro_group offset_ps]
+    # Aim this far inside every window, in ps
+    set trim_margin 3.0
+    # The sign-off bar for the slew at a clock pin is 60 ps at TT; a trim
+    # keeps the slew at its sinks under it at SS, or under the slew that the
+    # routed layout already had there.
+    set clock_slew_max 60.0
+
+    foreach lib $liberty_files {
+        read_liberty $lib
+    }
+    read_spef $::env(SWAP_SPEF)
+    set ::clock_tree_built 1
+    read_sdc constraints/${design}_func.sdc
+    set_propagated_clock [all_clocks]
+    set scale [expr {[sta::unit_scale time] / 1e-12}]
+    set out [open $::env(SWAP_OUT) w]
+
+    # clk_core sinks by the clock cell that drives them: the macro clock
+    # pins, and the register clock pins, which are the other sequential
+    # clock pins
+    set macro_pins {}
+    set macro_names {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]] {
+            if {[get_property $pin direction] eq "input" && [sta::is_clock $pin]} {
+                lappend macro_pins $pin
+                dict set macro_names [get_full_name $pin] 1
+            }
+        }
+    }
+    set reg_pins {}
+    foreach pin [all_registers -clock_pins] {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "clk_core"
+            && ![dict exists $macro_names [get_full_name $pin]]} {
+            lappend reg_pins $pin
+        }
+    }
+    # Pins are held as objects, since brackets in flattened names would
+    # read as patterns.
+    proc driver_of {pin} {
+        set net [get_nets -of_objects $pin]
+        set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $drivers] != 1} {
+            return ""
+        }
+        return [get_full_name [get_cells -of_objects [lindex $drivers 0]]]
+    }
+    set reg_sinks {}
+    foreach pin $reg_pins {
+        dict lappend reg_sinks [driver_of $pin] $pin
+    }
+    set macro_sinks {}
+    foreach pin $macro_pins {
+        dict lappend macro_sinks [driver_of $pin] $pin
+    }
+    # Only a cell whose every load is one of these sinks is trimmed, since
+    # a slower cell above a gate or buffer would move sinks that it does
+    # not judge.
+    proc load_count {name} {
+        set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+        set count 0
+        foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+            incr count [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]]
+        }
+        return $count
+    }
+    proc sink_count {name} {
+        set count 0
+        foreach sinks [list $::reg_sinks $::macro_sinks] {
+            if {[dict exists $sinks $name]} {
+                incr count [llength [dict get $sinks $name]]
+            }
+        }
+        return $count
+    }
+
+    # Program-port registers, as the clock_insertion target finds them
+    set program {}
+    foreach path [find_timing_paths -to [get_ports $program_outputs] -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+        dict set program [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+    }
+    foreach path [find_timing_paths -from [get_ports $program_inputs] -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        dict set program [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+    }
+
+    proc late {pin} {
+        expr {[get_property $pin arrival_max_rise] * $::scale}
+    }
+    proc early {pin} {
+        expr {[get_property $pin arrival_min_rise] * $::scale}
+    }
+    proc slew {pin} {
+        expr {[get_property $pin slew_max] * $::scale}
+    }
+    proc is_program {pin} {
+        dict exists $::program [get_full_name [get_cells -of_objects $pin]]
+    }
+    # Latest and earliest arrival of the registers, their mean, the program
+    # registers' window and the macros' offsets from the mean
+    proc trim_figures {label} {
+        set lmax -1e30
+        set emin 1e30
+        set sum 0.0
+        set pmin 1e30
+        set pmax -1e30
+        foreach pin $::reg_pins {
+            set l [late $pin]
+            set e [early $pin]
+            set lmax [expr {max($lmax, $l)}]
+            set emin [expr {min($emin, $e)}]
+            set sum [expr {$sum + $l}]
+            if {[is_program $pin]} {
+                set pmin [expr {min($pmin, $e)}]
+                set pmax [expr {max($pmax, $l)}]
+            }
+        }
+        set mean [expr {$sum / [llength $::reg_pins]}]
+        set omin 1e30
+        set omax -1e30
+        foreach pin $::macro_pins {
+            set o [expr {[late $pin] - $mean}]
+            set omin [expr {min($omin, $o)}]
+            set omax [expr {max($omax, $o)}]
+        }
+        set line [format "%-8s latest %.1f  earliest %.1f  skew %.1f  mean %.1f  program %.1f..%.1f  macros %+.1f..%+.1f  setup %.1f  slew %d  cap %d" \
+            $label $lmax $emin [expr {$lmax - $emin}] $mean $pmin $pmax $omin $omax \
+            [expr {[worst_slack -max] * $::scale}] \
+            [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+        puts $::out "figures $line"
+        puts $line
+        return [list $lmax $emin $mean]
+    }
+
+    lassign [trim_figures before] latest0 earliest0 mean0
+    set setup_floor [expr {min(0.0, [worst_slack -max] * $scale)}]
+    set slew_count [sta::max_slew_violation_count]
+    set cap_count  [sta::max_capacitance_violation_count]
+    set ceiling    [expr {min($latest0, $insertion_max_ps - $trim_margin)}]
+    set skew_floor [expr {$latest0 - $skew_max_ps + $trim_margin}]
+    set prg_floor  [expr {$program_latency_min_ps + $trim_margin}]
+    set prg_top    [expr {$program_latency_max_ps - $trim_margin}]
+    puts $out [format "limits ceiling %.1f  skew floor %.1f  program %.1f..%.1f" $ceiling $skew_floor $prg_floor $prg_top]
+
+    # How far a cell's sinks lie below their floors (0 when none does)
+    proc register_need {pins} {
+        set need 0.0
+        foreach pin $pins {
+            set e [early $pin]
+            set need [expr {max($need, $::skew_floor - $e)}]
+            if {[is_program $pin]} {
+                set need [expr {max($need, $::prg_floor - $e)}]
+            }
+        }
+        return $need
+    }
+    proc register_fits {pins slew_before} {
+        foreach pin $pins {
+            set l [late $pin]
+            if {$l > $::ceiling || ([is_program $pin] && $l > $::prg_top)} {
+                return 0
+            }
+            if {[slew $pin] > max($::clock_slew_max, $slew_before)} {
+                return 0
+            }
+        }
+        return 1
+    }
+    proc max_slew {pins} {
+        tcl::mathfunc::max {*}[lmap pin $pins {slew $pin}]
+    }
+    proc common_fits {} {
+        expr {[worst_slack -max] * $::scale >= $::setup_floor
+              && [sta::max_slew_violation_count] <= $::slew_count
+              && [sta::max_capacitance_violation_count] <= $::cap_count}
+    }
+
+    # Slows one cell a step at a time while its sinks still need it and fit.
+    proc trim_cell {name pins need_proc fits_proc} {
+        set steps 0
+        if {[$need_proc $pins] > 0 && [load_count $name] != [sink_count $name]} {
+            puts $::out [format "short %s  %.1f ps still needed, it drives other clock cells" $name [$need_proc $pins]]
+            return 0
+        }
+        while {[set need [$need_proc $pins]] > 0} {
+            set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+            set from [get_property $cell ref_name]
+            set to [slower_master $from]
+            if {$to eq "" || ![llength [get_lib_cells -quiet */$to]]} {
+                puts $::out [format "short %s %s  %.1f ps still needed, no slower flavour" $name $from $need]
+                break
+            }
+            set slew_before [max_slew $pins]
+            replace_cell $cell [get_lib_cells */$to]
+            set after [$need_proc $pins]
+            if {[$fits_proc $pins $slew_before] && [common_fits]} {
+                puts $::out [format "trim %s %s %s  need %.1f -> %.1f ps" $name $from $to $need $after]
+                incr steps
+            } else {
+                replace_cell $cell [get_lib_cells */$from]
+                puts $::out [format "short %s %s  %.1f ps still needed, %s does not fit" $name $from $need $to]
+                break
+            }
+        }
+        return $steps
+    }
+
+    set trims 0
+    set order {}
+    dict for {name pins} $reg_sinks {
+        set need [register_need $pins]
+        if {$need > 0} {
+            lappend order [list $need $name]
+        }
+    }
+    foreach entry [lsort -real -decreasing -index 0 $order] {
+        set name [lindex $entry 1]
+        if {$name eq ""} {
+            continue
+        }
+        incr trims [trim_cell $name [dict get $reg_sinks $name] register_need register_fits]
+    }
+
+    # Macros, against the registers' mean after the register trims
+    lassign [trim_figures registers] - - mean
+    set macro_low  [expr {$macro_offset - $offset_tolerance_ps + $trim_margin}]
+    set macro_high [expr {$macro_offset + $offset_tolerance_ps - $trim_margin}]
+    proc macro_need {pins} {
+        set need 0.0
+        foreach pin $pins {
+            set need [expr {max($need, $::macro_low - ([late $pin] - $::mean))}]
+        }
+        return $need
+    }
+    proc macro_fits {pins slew_before} {
+        foreach pin $pins {
+            if {[late $pin] - $::mean > $::macro_high} {
+                return 0
+            }
+            if {[slew $pin] > max($::clock_slew_max, $slew_before)} {
+                return 0
+            }
+        }
+        return 1
+    }
+    dict for {name pins} $macro_sinks {
+        if {$name ne ""} {
+            incr trims [trim_cell $name $pins macro_need macro_fits]
+        }
+    }
+    trim_figures after
+    puts $out "trims $trims"
+    close $out
+    puts "eco_swap: trim, $trims steps"
     write_db $::env(SWAP_WRITE)
     exit
 }
