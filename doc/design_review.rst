@@ -1159,3 +1159,109 @@ SLVT like the buffers, gated and ungated branches scale alike between
 corners. Against the previous flow the latest register fell from 405.4 to
 376.0 ps, and the registers more than 20 ps after the median fell from 1,001
 to 56.
+
+9 Review of the clock trim
+==========================
+
+Section 7.4 of the Hyalite-RMW Specification gained a trim on the routed
+layout. Before the swap stage repairs hold, leaf clock gates, leaf buffers
+and macro pin buffers are swapped from SLVT to LVT and then to RVT, one step
+at a time, to bring early registers within the skew bar, program-port
+registers into their window and early macros into their offset range.
+
+The review read the Hyalite-RMW requirements and sections 7.1 and 7.4 of the
+specification as first written for the trim. No code, run record or other
+document was read and no tool was run. The figures derived in the cases are
+estimates, with the assumed values stated in each case. The faults found are
+listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 10 35 5
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The trim stops when a register lies within 77 ps of the latest, read
+       as a spread of late arrivals, but the skew target takes the latest
+       late arrival less the earliest early arrival. With the latest at
+       347 ps a register stopped at 270 ps arrives early at 244.3 ps, and the
+       skew is 102.7 ps.
+     - serious
+     - Judge the skew on the target's own measure and state the derate of
+       every quantity of the trim.
+     - Closed in the plan text. Section 7.4 now gives the early arrival with
+       the 0.95 derate against the latest late arrival. The stage measured it
+       so from its first version.
+   * - 2
+     - The program-port floor is the early arrival. A register raised to
+       283 ps late arrives early at 256 ps, and a cell moves its registers by
+       at most 22 ps at SS, so a port register far below the window cannot
+       be brought in.
+     - serious
+     - State that the floor is judged on the early arrival, and give the
+       port registers a branch of their own at the tree stage for gaps
+       larger than one cell's steps.
+     - In part. Section 7.4 judges the floor on the early arrival. The
+       branch of section 4, fault 1, is not built.
+   * - 3
+     - The keep rule "no register passes 347 ps or the latest register" can
+       be read as the larger of the two, and the trim would then add cap
+       misses on a layout whose latest register is over the cap.
+     - serious
+     - Keep the smaller of the two, and do not trim a layout that misses
+       the cap.
+     - Closed in the plan text for the first part, which the stage already
+       did. The second is not taken: on a layout over the cap the trim still
+       moves port registers and macros into their windows without adding a
+       miss, and the late register stays a miss of the clock_insertion
+       target.
+   * - 4
+     - The macro offsets are judged against a register mean that the
+       register steps move, so a macro at -77 ps can end past -80 ps.
+     - moderate
+     - Trim registers first, recompute the mean, then trim the pin buffers.
+     - Closed in the plan text, as the stage does. Macros are not part of the
+       mean, so their steps do not move it. The port-skew bar is not a keep
+       condition of a register step.
+   * - 5
+     - Hold is not a keep condition, and the trim reads SS in functional
+       mode only. A step delays the capture clock of every path into the
+       cell's registers, in both modes and at every corner.
+     - moderate
+     - Keep a step only when hold at FF in both modes stays above a stated
+       margin, and report the hold cost.
+     - Open. The swap stage's hold rounds follow the trim at every corner in
+       both modes. On the global route of the tree of commit 90e100d the
+       trim moved the worst FF hold from 9.6 to 8.0 ps in functional mode
+       and from 2.4 to 2.7 ps in shift mode, with no endpoint under 2 ps.
+   * - 6
+     - A cell that drives registers and clock gates together is never
+       slowed, a step cannot narrow the spread under one cell, and no
+       register more than 99 ps (77 plus 22 ps) before the latest can be
+       brought in.
+     - moderate
+     - Judge a cell on every register of its cone, and fix spreads inside a
+       leaf net and misses beyond one cell's steps at the tree stage.
+     - Open. These are limits of the trim, and such misses stay misses of
+       the clock targets.
+   * - 7
+     - The steps were given at SS only, and a threshold step need not scale
+       between corners like the tree's own delay (0.64 from SS to FF).
+     - minor
+     - Give the TT and FF steps and evaluate each step at FF.
+     - In part. Section 7.4 gives the steps at SS, TT and FF. A step at FF
+       is about 0.4 of that at SS, so the trim costs less hold at FF than
+       scaling suggests. Steps are not evaluated at FF.
+
+Several cases did not fail. A step kept under 60 ps of slew at SS meets the
+60 ps bar at TT, and the clause that allowed a step under the slew already
+present could never admit one, so it was removed. One or two pin-buffer steps
+take no macro into the band from -55 to -40 ps that needs hold buffers. A
+trimmed port register stays within 50 ps of the mean while the mean holds.
+Within a domain the trim moves shift-mode and functional arrivals alike,
+since ``clk_scan`` enters at the same clock mux. Setup in shift mode has a
+10 ns period, the trim only lowers the SLVT share, and no wire changes.

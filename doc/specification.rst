@@ -716,27 +716,34 @@ layout of the flow gives the relation.
 The arrivals are trimmed on the routed layout, before the swap stage repairs
 hold. Every clock cell is SLVT, and a cell swapped to a slower flavour keeps
 its outline and wires, so a leaf clock gate, a leaf buffer or a macro's pin
-buffer can be made later without a new route. The steps at SS are given in
-the next table, measured on the global route of the tree of commit 90e100d.
+buffer can be made later without a new route. The steps are given in the
+next table, measured on the global route of the tree of commit 90e100d (TT
+with the slow extraction). A step at FF is about 0.4 of the step at SS,
+against 0.64 for the tree's own delay.
 
-==============  =============  =============
-Cell            SLVT to LVT    LVT to RVT
-==============  =============  =============
-ICGx4           +8 ps          +14 ps
-BUFx12          +6 ps          +9 ps
-BUFx24          +11 ps         +22 ps
-==============  =============  =============
+==============  ============  =========  =========  =========
+Cell            Step          SS (ps)    TT (ps)    FF (ps)
+==============  ============  =========  =========  =========
+ICGx4           SLVT to LVT   8.3        5.4        3.3
+ICGx4           LVT to RVT    14.2       9.4        6.1
+BUFx12          SLVT to LVT   5.7        3.6        2.2
+BUFx12          LVT to RVT    9.4        6.1        4.0
+BUFx24          SLVT to LVT   11.2       7.3        3.8
+BUFx24          LVT to RVT    21.5       15.7       10.2
+==============  ============  =========  =========  =========
 
-A cell is slowed one step at a time while any of its registers arrives
-earlier than 77 ps before the domain's latest register (the skew bar less
-3 ps) or, for a program-port register, earlier than 283 ps. A pin buffer is
-slowed while its macro is clocked more than 77 ps ahead of the register
-mean. Only cells whose every load is a register or a macro clock pin are
-slowed. A step is kept when no register passes 347 ps or the latest
-register, no program-port register passes 347 ps, no macro comes later than
-43 ps ahead of the mean, the slew at the cell's sinks stays under 60 ps at
-SS (or under what it was), and setup, slew and capacitance are no worse.
-The trim only delays, so it cannot meet the cap where the tree misses it.
+Registers are trimmed first. A cell is slowed one step at a time while the
+early arrival of any of its registers, with the 0.95 derate, lies more than
+77 ps before the latest register's late arrival (the skew bar less 3 ps, in
+the skew target's own measure), or while a program-port register's early
+arrival is below 283 ps. A step is kept when no register's late arrival
+passes the smaller of 347 ps and the latest register's, no program-port
+register passes 347 ps, the slew at the cell's sinks stays under 60 ps at
+SS, and setup, slew and capacitance are no worse. Only cells whose every
+load is a register clock pin are slowed. Each macro pin buffer is then
+slowed while its macro is clocked more than 77 ps ahead of the register mean
+that results, and kept while it stays 43 ps or more ahead. The trim only
+delays, so it cannot meet the cap where the tree misses it.
 
 8 Floorplan
 ===========

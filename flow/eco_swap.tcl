@@ -117,9 +117,8 @@ if {$phase eq "trim"} {
     set macro_offset [dict get $macro_group offset_ps]
     # Aim this far inside every window, in ps
     set trim_margin 3.0
-    # The sign-off bar for the slew at a clock pin is 60 ps at TT; a trim
-    # keeps the slew at its sinks under it at SS, or under the slew that the
-    # routed layout already had there.
+    # The sign-off bar for the slew at a clock pin is 60 ps at TT. A trim
+    # keeps the slew at its sinks under it at SS, where it is higher.
     set clock_slew_max 60.0
 
     foreach lib $liberty_files {
@@ -276,20 +275,17 @@ if {$phase eq "trim"} {
         }
         return $need
     }
-    proc register_fits {pins slew_before} {
+    proc register_fits {pins} {
         foreach pin $pins {
             set l [late $pin]
             if {$l > $::ceiling || ([is_program $pin] && $l > $::prg_top)} {
                 return 0
             }
-            if {[slew $pin] > max($::clock_slew_max, $slew_before)} {
+            if {[slew $pin] > $::clock_slew_max} {
                 return 0
             }
         }
         return 1
-    }
-    proc max_slew {pins} {
-        tcl::mathfunc::max {*}[lmap pin $pins {slew $pin}]
     }
     proc common_fits {} {
         expr {[worst_slack -max] * $::scale >= $::setup_floor
@@ -312,10 +308,9 @@ if {$phase eq "trim"} {
                 puts $::out [format "short %s %s  %.1f ps still needed, no slower flavour" $name $from $need]
                 break
             }
-            set slew_before [max_slew $pins]
             replace_cell $cell [get_lib_cells */$to]
             set after [$need_proc $pins]
-            if {[$fits_proc $pins $slew_before] && [common_fits]} {
+            if {[$fits_proc $pins] && [common_fits]} {
                 puts $::out [format "trim %s %s %s  need %.1f -> %.1f ps" $name $from $to $need $after]
                 incr steps
             } else {
@@ -354,12 +349,12 @@ if {$phase eq "trim"} {
         }
         return $need
     }
-    proc macro_fits {pins slew_before} {
+    proc macro_fits {pins} {
         foreach pin $pins {
             if {[late $pin] - $::mean > $::macro_high} {
                 return 0
             }
-            if {[slew $pin] > max($::clock_slew_max, $slew_before)} {
+            if {[slew $pin] > $::clock_slew_max} {
                 return 0
             }
         }
