@@ -1238,6 +1238,9 @@ listed in the next table.
        both modes. On the global route of the tree of commit 90e100d the
        trim moved the worst FF hold from 9.6 to 8.0 ps in functional mode
        and from 2.4 to 2.7 ps in shift mode, with no endpoint under 2 ps.
+       On the routed layout of run ``full_pass_eighth`` the stage's first
+       round then read shift-mode hold of -13.2 ps at SS and -4.2 ps at TT,
+       which five data-path swaps mended (+3.4 ps at the worst).
    * - 6
      - A cell that drives registers and clock gates together is never
        slowed, a step cannot narrow the spread under one cell, and no

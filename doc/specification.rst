@@ -708,10 +708,10 @@ rather than M6 (11.9 ohm/um), and the stage's estimate put the ``clk_core``
 registers at 352.3 to 405.0 ps; resistance-aware, at 316.3 to 361.1 ps
 (record Route Layer Settings). On the tree of the release layout the
 detailed router put every cluster 15.8 ps (standard deviation 5.6 ps)
-earlier than the resistance-aware estimate. Whether it does so from
-resistance-aware guides is not yet measured, so the cap is judged on the
-stage's own estimate, which it writes for each corner, until a routed
-layout of the flow gives the relation.
+earlier than the resistance-aware estimate. Routed from resistance-aware
+guides (run ``full_pass_eighth``), the latest register came 9.5 ps and the
+mean 13.6 ps earlier than the stage's own estimate (356.5 and 336.7 ps).
+That is one layout, so no bound for the estimate is derived from it yet.
 
 The arrivals are trimmed on the routed layout, before the swap stage repairs
 hold. Every clock cell is SLVT, and a cell swapped to a slower flavour keeps

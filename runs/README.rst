@@ -84,6 +84,11 @@ grt_stage_resaware       after e06062b   global rt.   +21.5 ps        0     +10.
 grt_stage_adjusted       after e06062b   global rt.   +21.9 ps        0     +10.0     0         .    clk_core 318.3-356.5 ps (est.)
 route_adjust             after e06062b   global rt.   +18.6 ps        0     +10.0     0         .    13,550 um2 (cells)
 route_adjust             after e06062b   route        .               .     .         .         0    4 h 12 min (8), 35.7 GB [13]
+trim_grt_estimate        9a712cf [14]    ECO          +22.7 ps        0     +8.0      .         .    clk_core 283.1-350.3 ps port (est.)
+full_pass_eighth         7b09ec7 [15]    clock tree   -8.6 ps         -0.0  +9.7      .         .    13,147 um2 (cells)
+full_pass_eighth         7b09ec7         global rt.   +21.9 ps        0     +10.0     0         .    13,271 um2 (cells)
+full_pass_eighth         7b09ec7         route        .               .     .         .         0    3 h 41 min (14), 39.2 GB
+full_pass_eighth         7b09ec7         swap ECO     +22.6 ps        0     +3.6      .         .    clk_core 347.0 ps, skew 80.5 ps
 =======================  ==============  ===========  ==============  ====  ========  ========  ===  ==============================
 
 TNS is in ns for the global-route runs. The clock-tree and global-route runs
@@ -207,3 +212,15 @@ since the commit of that record (resistance-aware, 0.6 on M2, 0.45 on M3).
 [13] Its detailed route ended clean after seven passes with 30 h 28 min
 of CPU time (38 h 32 min for ``full_pass_seventh``) and the same routed
 clock; it was not taken further.
+
+Rows of the twelfth session, recorded in Eighth Full Pass. [14]
+``trim_grt_estimate`` ran the clock trim of the swap stage on the
+global-route database of ``grt_stage_adjusted`` with that stage's own
+estimate, one thread; it took the earliest program-port register from
+276.1 to 283.1 ps and the macros from -82.0..-57.2 to -75.6..-57.5 ps, with
+hold at FF in functional mode from +9.6 to +8.0 ps. [15]
+``full_pass_eighth`` is a ``make signoff`` of commit 7b09ec7 with 14
+threads, whose stages to placement came from the build of
+``full_pass_seventh`` with the same content stamps. Its swap ECO row is the swap
+stage's last round with the trim (setup at SS in functional mode, hold at
+FF in both modes, sign-off constraints, one corner a session).

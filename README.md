@@ -39,9 +39,10 @@ scan enable check, the read-back of the views, the timed scan shift and the plan
 Open: clk_core insertion (389.5 ps against 350 ps) and skew (114.1 ps
 against 80 ps), the program-port window (267.2 to 351.4 ps against 280 to
 350 ps), the macro clock offsets (-78.7 to +63.1 ps against -80 to
--40 ps) and the 12 offset-table rows past the insertion cap. These are the
-pending rows `clock_insertion`, `clock_offsets` and `offset_table`, each
-with its best figure, cause and attempts. Since commit 90e100d the flow
+-40 ps) and the 12 offset-table rows past the insertion cap. On the later
+layout of run `full_pass_eighth` (below) only the skew and the port window
+still miss, by 0.5 and 0.6 ps, and they stand in the pending row
+`clock_insertion` with their cause and attempts. Since commit 90e100d the flow
 feeds late clock branches from upper tree nets, uses SLVT clock gates and
 gives each macro a feed and pin buffer pair (records Clock Branch Feeds
 and Macro Clock Feeds). On the placement of this run that took the latest
@@ -65,6 +66,23 @@ its second pass, ended clean with 21% less CPU time (30 h 28 min, 35.7 GB
 at its peak) and gave the same routed clock. Neither change has been
 routed with the tree of commit 90e100d, so the routed clock of the
 committed flow is still not known.
+
+Run `full_pass_eighth` (record Eighth Full Pass) is the first routed
+layout of that flow, a `make signoff` of commit 7b09ec7 (14 threads) whose
+stages to placement came from the build of `full_pass_seventh` with the
+same content stamps. Its detailed route ended clean after seven passes
+(3 h 41 min, 39.2 GB at its peak). Since commit 9a712cf the swap stage
+first trims the clock on the routed layout, slowing leaf clock gates and
+buffers by threshold swap (Specification, section 7.4). The project's
+target scripts on its final database give clk_core insertion 347.0 ps
+(cap met; 389.5 ps on the release layout), skew 80.5 ps (114.1 ps), the
+program-port registers at 279.4 to 343.9 ps (267.2 to 351.4 ps), the
+macro offsets at -76.4 to -57.3 ps (pass; -78.7 to +63.1 ps) and none of
+the 30 offset-table rows past the cap (12 of 30). Before the trim the
+same layout read 88.6 ps of skew and 261.3 ps at the earliest port
+register. The session ended before this layout's views and sign-off run,
+so the table below still gives the release layout, and this layout is not
+signed off.
 
 ![Block picture](runs/release_1_0.png)
 
@@ -109,24 +127,21 @@ checks run by its `make signoff`.
 
 - Sign-off. The release run passes, but the block is not signed off while
   the project's own clock targets below fail.
-- Clocks: clk_core insertion 389.5 ps against the 350 ps cap and skew
-  114.1 ps against 80 ps; program-port registers 267.2 to 351.4 ps against
-  280 to 350 ps; macro clock offsets -78.7 to +63.1 ps against -80 to
-  -40 ps; 12 of 30 offset-table rows past the cap (pending rows
-  `clock_insertion`, `clock_offsets`, `offset_table`). The routed arrival
-  of each cluster follows its tree-stage estimate at -30.1 ps (standard
-  deviation 6.2 ps), so the tail is set at the tree stage. The flow of
-  commit 90e100d reached 376.0 ps there, 4 ps over the specification's
-  bound for the cap, and was run to global route only, where its estimate
-  rose 30 ps over the tree stage's and gave no gain on the latest register
-  (record Clock Branch Feeds). With the resistance-aware global route of
-  record Route Layer Settings that estimate reads 318.3 to 356.5 ps (run
-  `grt_stage_adjusted`), 21
-  clusters past 350 ps and one macro 2.0 ps early of its range; this is not
-  yet routed. Its review (Hyalite-RMW Design Review,
-  section 8) leaves nine of thirteen faults open, among them the slew of
-  long feed wires at a gate's clock pin, the FF offsets of long macro feeds
-  and the load of several feeds on one net, which global route showed.
+- Run `full_pass_eighth` (commit 7b09ec7) stopped with the session after
+  its final stage and the target scripts, before the views, the sign-off
+  run and the own checks that follow it.
+- Clocks: on the layout of run `full_pass_eighth` the clk_core skew is
+  80.5 ps against 80 ps and the earliest program-port register 279.4 ps
+  against 280 ps (pending row `clock_insertion`); the cap, the macro
+  offsets and the offset table pass there. The clock trim ran short on
+  nine leaf cells: the five program-port clock gates reached RVT, and four
+  gates that set the earliest register were held by the trim's slew guard
+  of 60 ps at SS, which is stricter than sign-off's 60 ps at TT. The port
+  registers still have no branch of their own (Hyalite-RMW Design Review,
+  section 4, fault 1), and the review of the trim (section 9) leaves its
+  hold cost unbounded in the trim itself and its reach limited to one
+  cell's steps. On the release layout the clock targets fail as in the
+  table.
 - Release process: the release run is not one `make signoff` from an empty
   build folder; the stages to detailed route come from the clean run of
   commit cb6b553, and the stages from the swap ECO on were run at commit
