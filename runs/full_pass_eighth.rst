@@ -162,13 +162,17 @@ mean 336.7 ps) the routed latest register came 9.5 ps earlier and the mean
 5 Not run or not checked
 ========================
 
-The hand-off views, the sign-off run, the scan enable check, the read-back
-of the views, the timed scan shift and the four-state check of this layout
-had not ended when the session closed. No figure of this record comes from
-sign-off, and none of the release layout's closed checks (DRC, LVS, IR,
-setup and hold in both modes at every corner by sign-off, electrical) is
-claimed for this layout. The build is kept, and ``make signoff`` resumes
-it at the views.
+The hand-off views were built. The sign-off run of ``make signoff`` was
+cut off by the end of the session. By then it had passed lock, size,
+structure, design, bench, crossings, equiv, coverage, LVS, grid,
+placement, power, electrical (13 of 13), parasitics, corners and slack
+(36 of 36 items, setup and hold in both modes at every corner), and failed
+rebuilt, because the committed views are still those of ``release_1_0``
+(4,075 entries of the FF Liberty differ, the clk_core latency among
+them). DRC, IR, clocks, gate simulation, mutants and the rest did not
+report, and the scan enable check, the read-back of the views, the timed
+scan shift and the four-state check did not run, so none of them is
+claimed for this layout. The build is kept.
 
 The picture ``full_pass_eighth.png`` was drawn by ``flow/block_image.py``
 from the final database of this run.

@@ -127,9 +127,10 @@ checks run by its `make signoff`.
 
 - Sign-off. The release run passes, but the block is not signed off while
   the project's own clock targets below fail.
-- Run `full_pass_eighth` (commit 7b09ec7) stopped with the session after
-  its final stage and the target scripts, before the views, the sign-off
-  run and the own checks that follow it.
+- Run `full_pass_eighth` (commit 7b09ec7) stopped with the session in its
+  sign-off run, after slack (36 of 36) and electrical (13 of 13) had
+  passed and before DRC, IR, clocks and the own checks that follow it. Its
+  rebuilt check fails until the views of this layout are committed.
 - Clocks: on the layout of run `full_pass_eighth` the clk_core skew is
   80.5 ps against 80 ps and the earliest program-port register 279.4 ps
   against 280 ps (pending row `clock_insertion`); the cap, the macro
