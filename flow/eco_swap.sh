@@ -43,7 +43,7 @@ if ! grep -q '^trims ' "$work/trim.txt" || [ ! -s "$work/round0.odb" ]; then
 fi
 {
     echo "clock trim at SS, functional mode: $(awk '$1 == "trims" {print $2}' "$work/trim.txt") steps"
-    grep -E '^(limits|figures|trim|short) ' "$work/trim.txt" | sed 's/^/    /'
+    grep -E '^(limits|figures|trim|parent|short) ' "$work/trim.txt" | sed 's/^/    /'
 } >> "$report"
 round=0
 while :; do

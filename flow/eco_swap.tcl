@@ -12,9 +12,10 @@
 #          buffer can only be slowed, by about 6 to 22 ps a step at SS. It
 #          slows the leaf cells of registers that arrive too early for the
 #          skew bar or for the program-port window, and the buffers of
-#          macros clocked earlier than their offset range, never past the
-#          insertion cap, the latest register or the clock slew bar, and
-#          never at a cost in setup; it writes SWAP_WRITE and its list to
+#          macros clocked earlier than their offset range, and where a leaf
+#          has no step left, the clock cell above it that drives it alone;
+#          never past the insertion cap, the latest register or the clock
+#          slew bar, and never at a cost in setup; it writes SWAP_WRITE and its list to
 #          SWAP_OUT.
 #   scan   one mode (SWAP_MODE, func or shift) at one corner (SWAP_CORNER,
 #          ss, tt or ff), with only that corner's views loaded. It lists
@@ -117,9 +118,14 @@ if {$phase eq "trim"} {
     set macro_offset [dict get $macro_group offset_ps]
     # Aim this far inside every window, in ps
     set trim_margin 3.0
-    # The sign-off bar for the slew at a clock pin is 60 ps at TT. A trim
-    # keeps the slew at its sinks under it at SS, where it is higher.
-    set clock_slew_max 60.0
+    # The sign-off bar for the slew at a clock pin is 60 ps at TT, and the
+    # trim sees SS only. On the routed layout of run full_pass_eighth the
+    # TT slew at a register clock pin was 0.66 to 0.77 of the SS slew (674
+    # pins over 50 ps at SS), so a register keeps 60 / 0.8 = 75 ps at SS.
+    # At the macro clock pins the ratio rose to 0.92, and they keep the
+    # bar itself at SS.
+    set register_slew_max 75.0
+    set macro_slew_max    60.0
 
     foreach lib $liberty_files {
         read_liberty $lib
@@ -281,7 +287,7 @@ if {$phase eq "trim"} {
             if {$l > $::ceiling || ([is_program $pin] && $l > $::prg_top)} {
                 return 0
             }
-            if {[slew $pin] > $::clock_slew_max} {
+            if {[slew $pin] > $::register_slew_max} {
                 return 0
             }
         }
@@ -293,10 +299,34 @@ if {$phase eq "trim"} {
               && [sta::max_capacitance_violation_count] <= $::cap_count}
     }
 
+    # The clock cell that drives a cell's clock input, when that cell is
+    # its only load, so that a step on it moves the same sinks and no
+    # others (the feed buffers of the tree stage drive one gate each).
+    proc sole_parent {name} {
+        set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+        foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+            if {![sta::is_clock $pin]} {
+                continue
+            }
+            set parent [driver_of $pin]
+            if {$parent eq "" || [load_count $parent] != 1} {
+                return ""
+            }
+            set master [get_property [get_cells [string map {[ \\[ ] \\]} $parent]] ref_name]
+            if {![string match "BUF*" $master] && ![string match "ICG*" $master]} {
+                return ""
+            }
+            return $parent
+        }
+        return ""
+    }
+
     # Slows one cell a step at a time while its sinks still need it and fit.
-    proc trim_cell {name pins need_proc fits_proc} {
+    # When the cell has no slower flavour or its next one does not fit, the
+    # trim goes on at its sole parent, judged on the same sinks.
+    proc trim_cell {name pins need_proc fits_proc {chained 0}} {
         set steps 0
-        if {[$need_proc $pins] > 0 && [load_count $name] != [sink_count $name]} {
+        if {!$chained && [$need_proc $pins] > 0 && [load_count $name] != [sink_count $name]} {
             puts $::out [format "short %s  %.1f ps still needed, it drives other clock cells" $name [$need_proc $pins]]
             return 0
         }
@@ -305,19 +335,26 @@ if {$phase eq "trim"} {
             set from [get_property $cell ref_name]
             set to [slower_master $from]
             if {$to eq "" || ![llength [get_lib_cells -quiet */$to]]} {
-                puts $::out [format "short %s %s  %.1f ps still needed, no slower flavour" $name $from $need]
-                break
-            }
-            replace_cell $cell [get_lib_cells */$to]
-            set after [$need_proc $pins]
-            if {[$fits_proc $pins] && [common_fits]} {
-                puts $::out [format "trim %s %s %s  need %.1f -> %.1f ps" $name $from $to $need $after]
-                incr steps
+                set reason "no slower flavour"
             } else {
+                replace_cell $cell [get_lib_cells */$to]
+                set after [$need_proc $pins]
+                if {[$fits_proc $pins] && [common_fits]} {
+                    puts $::out [format "trim %s %s %s  need %.1f -> %.1f ps" $name $from $to $need $after]
+                    incr steps
+                    continue
+                }
                 replace_cell $cell [get_lib_cells */$from]
-                puts $::out [format "short %s %s  %.1f ps still needed, %s does not fit" $name $from $need $to]
-                break
+                set reason "$to does not fit"
             }
+            set parent [sole_parent $name]
+            if {$parent ne ""} {
+                puts $::out [format "parent %s %s  %.1f ps still needed, %s; its sole parent %s" $name $from $need $reason $parent]
+                incr steps [trim_cell $parent $pins $need_proc $fits_proc 1]
+            } else {
+                puts $::out [format "short %s %s  %.1f ps still needed, %s" $name $from $need $reason]
+            }
+            break
         }
         return $steps
     }
@@ -354,7 +391,7 @@ if {$phase eq "trim"} {
             if {[late $pin] - $::mean > $::macro_high} {
                 return 0
             }
-            if {[slew $pin] > $::clock_slew_max} {
+            if {[slew $pin] > $::macro_slew_max} {
                 return 0
             }
         }
