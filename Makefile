@@ -49,7 +49,8 @@ $(BUILD)/cts.inputs:       flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/5_p
 $(BUILD)/grt.inputs:       flow/grt.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/4_1_cts.odb
 $(BUILD)/route.inputs:     flow/route.tcl $(FLOW_COMMON) $(BUILD)/5_1_grt.odb
 $(BUILD)/eco.inputs:       flow/eco.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/5_2_route.odb
-$(BUILD)/swap.inputs:      flow/eco_swap.sh flow/eco_swap.tcl flow/eco.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/5_2_route.odb
+$(BUILD)/swap.inputs:      flow/eco_swap.sh flow/eco_swap.tcl flow/eco.tcl scripts/targets/limits.tcl \
+                           scripts/targets/offsets.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/5_2_route.odb
 $(BUILD)/final.inputs:     flow/finish.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/5_3_swap.odb
 $(BUILD)/gds.inputs:       flow/gds.py $(BUILD)/6_final.def
 $(BUILD)/check.inputs:     flow/check_floorplan.tcl flow/scan_trace.tcl $(FLOW_COMMON) $(BUILD)/ci_placed.odb
