@@ -301,7 +301,8 @@ if {$phase eq "trim"} {
 
     # The clock cell that drives a cell's clock input, when that cell is
     # its only load, so that a step on it moves the same sinks and no
-    # others (the feed buffers of the tree stage drive one gate each).
+    # others (the feed buffers of the tree stage drive one gate each). It
+    # is returned with the clock input that it drives.
     proc sole_parent {name} {
         set cell [get_cells [string map {[ \\[ ] \\]} $name]]
         foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
@@ -310,23 +311,35 @@ if {$phase eq "trim"} {
             }
             set parent [driver_of $pin]
             if {$parent eq "" || [load_count $parent] != 1} {
-                return ""
+                return {}
             }
             set master [get_property [get_cells [string map {[ \\[ ] \\]} $parent]] ref_name]
             if {![string match "BUF*" $master] && ![string match "ICG*" $master]} {
-                return ""
+                return {}
             }
-            return $parent
+            return [list $parent $pin]
         }
-        return ""
+        return {}
+    }
+
+    # The clock inputs between a parent and its sinks keep the macro bar,
+    # since no register ratio was measured there.
+    proc through_fits {through} {
+        foreach pin $through {
+            if {[slew $pin] > $::macro_slew_max} {
+                return 0
+            }
+        }
+        return 1
     }
 
     # Slows one cell a step at a time while its sinks still need it and fit.
     # When the cell has no slower flavour or its next one does not fit, the
-    # trim goes on at its sole parent, judged on the same sinks.
-    proc trim_cell {name pins need_proc fits_proc {chained 0}} {
+    # trim goes on at its sole parent, judged on the same sinks and on the
+    # clock inputs that it passes through.
+    proc trim_cell {name pins need_proc fits_proc {through {}}} {
         set steps 0
-        if {!$chained && [$need_proc $pins] > 0 && [load_count $name] != [sink_count $name]} {
+        if {![llength $through] && [$need_proc $pins] > 0 && [load_count $name] != [sink_count $name]} {
             puts $::out [format "short %s  %.1f ps still needed, it drives other clock cells" $name [$need_proc $pins]]
             return 0
         }
@@ -339,7 +352,7 @@ if {$phase eq "trim"} {
             } else {
                 replace_cell $cell [get_lib_cells */$to]
                 set after [$need_proc $pins]
-                if {[$fits_proc $pins] && [common_fits]} {
+                if {[$fits_proc $pins] && [through_fits $through] && [common_fits]} {
                     puts $::out [format "trim %s %s %s  need %.1f -> %.1f ps" $name $from $to $need $after]
                     incr steps
                     continue
@@ -348,9 +361,11 @@ if {$phase eq "trim"} {
                 set reason "$to does not fit"
             }
             set parent [sole_parent $name]
-            if {$parent ne ""} {
-                puts $::out [format "parent %s %s  %.1f ps still needed, %s; its sole parent %s" $name $from $need $reason $parent]
-                incr steps [trim_cell $parent $pins $need_proc $fits_proc 1]
+            if {[llength $parent]} {
+                lassign $parent parent pin
+                puts $::out [format "parent %s %s  %.1f ps still needed, %s; its sole parent %s, %.1f ps slew at %s" \
+                    $name $from $need $reason $parent [slew $pin] [get_full_name $pin]]
+                incr steps [trim_cell $parent $pins $need_proc $fits_proc [concat $through [list $pin]]]
             } else {
                 puts $::out [format "short %s %s  %.1f ps still needed, %s" $name $from $need $reason]
             }
