@@ -1268,3 +1268,93 @@ trimmed port register stays within 50 ps of the mean while the mean holds.
 Within a domain the trim moves shift-mode and functional arrivals alike,
 since ``clk_scan`` enters at the same clock mux. Setup in shift mode has a
 10 ns period, the trim only lowers the SLVT share, and no wire changes.
+
+10 Review of the trim's slew guard and parent steps
+===================================================
+
+Section 7.4 of the Hyalite-RMW Specification changed the trim in two ways.
+The slew guard at a trimmed register became 75 ps at SS, from a measured
+ratio of TT to SS slew, and a cell with no step left hands the rest of its
+need to the clock cell that drives it alone. The program-port gates reach
+RVT first and go on at their feed buffers in this way.
+
+The review read the Hyalite-RMW requirements and sections 7.1 and 7.4 of the
+specification with the change. No code, run record or other document was
+read and no tool was run. Figures that the plan does not give were assumed
+in the cases and are stated there. The faults found are listed in the next
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 10 35 5
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The 75 ps guard rests on a ratio from one layout (0.66 to 0.77),
+       which leaves no margin at 0.8, and the ratio varies with flavour and
+       reaches 0.92 where the wire sets the slew. At an assumed ratio of
+       0.85, a step that leaves 73 ps at SS gives 62.1 ps at TT.
+     - serious
+     - Judge each step's slew at TT, or keep 60 ps at SS until the ratio
+       holds over several layouts and each flavour.
+     - In part. The ratio was measured after the first trim, on a layout
+       that had SLVT, LVT and RVT leaf cells. The trim still sees SS only.
+       The slew at every clock pin is measured at TT on the final database
+       of run ``trim_closure`` (record Trim Closure), and sign-off judges it
+       at TT.
+   * - 2
+     - A parent step changes the slew at the clock pin of the gate that it
+       drives, which the register guard does not see. With an assumed rise
+       from 52 to 70 ps at SS and a ratio of 0.88, that pin reads 61.6 ps
+       at TT. The slower clock also moves the gate's enable checks, and the
+       text said that only cells whose every load is a register are
+       slowed.
+     - serious
+     - Name the sole parent as the exception, judge the slew at each pin
+       that the parent drives, and judge the enable checks.
+     - Closed. A parent step is kept only while the slew at each clock
+       input between it and the registers stays under 60 ps at SS, and the
+       text now says that the trim starts at such cells. The enable checks
+       of every clock gate are hold endpoints of the swap stage's rounds at
+       SS, TT and FF in both modes.
+   * - 3
+     - The port-skew bar holds each program-port register within 50 ps of
+       the domain mean, and the trim judges only 283 and 347 ps while its
+       steps raise the mean. With a mean of 335 ps a register at 283.4 ps is
+       51.6 ps below it.
+     - moderate
+     - Refuse a step that takes a program-port register outside the mean
+       plus or minus 47 ps, recomputed after each step.
+     - Open in the stage. The measured margin is given in record Trim
+       Closure, and sign-off judges the port skew.
+   * - 4
+     - The keep rule for a macro pin buffer named no setup test, so an APP
+       macro moved from -94.5 to -61.8 ps could leave its read path at an
+       assumed -12.7 ps.
+     - moderate
+     - Keep setup on the macro steps as on the register steps.
+     - Closed in the plan text. Every step, a macro step included, was
+       already kept only while worst setup at SS stays at zero or above,
+       and section 7.4 now says so.
+   * - 5
+     - The text did not say whether a macro pin buffer hands its need to
+       its feed buffer, whose step would move the slew at the pin buffer's
+       input unseen.
+     - minor
+     - State the scope, or judge that slew as in fault 2.
+     - Closed. The hand-off applies to pin buffers too, and the slew at
+       the pin buffer's input is judged as in fault 2.
+
+Several cases did not fail. The chain of parents stops, since every feed
+buffer hangs on an upper net with several loads. A parent that drives one
+cell has that cell's cone, so no sink that is not judged is moved. No step
+passes the latest register or 347 ps, so the cap holds. The port gates and
+their feeds have about 37.6 ps of steps at SS against the 21.7 ps needed. A
+trimmed register's setup gain at SS exceeds the hold that it costs at FF,
+where a step is 0.34 to 0.47 of its value at SS. The macro guard of 60 ps at
+SS gives 55.2 ps at TT at a ratio of 0.92, and the 77 ps stop leaves 3 ps
+under the skew target.

@@ -738,12 +738,32 @@ early arrival of any of its registers, with the 0.95 derate, lies more than
 the skew target's own measure), or while a program-port register's early
 arrival is below 283 ps. A step is kept when no register's late arrival
 passes the smaller of 347 ps and the latest register's, no program-port
-register passes 347 ps, the slew at the cell's sinks stays under 60 ps at
-SS, and setup, slew and capacitance are no worse. Only cells whose every
-load is a register clock pin are slowed. Each macro pin buffer is then
-slowed while its macro is clocked more than 77 ps ahead of the register mean
-that results, and kept while it stays 43 ps or more ahead. The trim only
-delays, so it cannot meet the cap where the tree misses it.
+register passes 347 ps, the slew at the cell's registers stays under 75 ps
+at SS, worst setup at SS stays at zero or above (or no worse, were it
+negative), and no slew or capacitance miss is added. The slew bar of the
+sign-off is 60 ps at TT; on the routed layout of run ``full_pass_eighth``
+the TT slew at a register clock pin was 0.66 to 0.77 of its SS slew (674
+pins over 50 ps at SS), so 75 ps at SS is 60 ps at TT at a ratio of 0.8.
+The trim starts only at cells whose every load is a register clock pin. A
+cell that has no slower flavour left, or whose next step does not fit,
+hands the rest of its need to the clock cell that drives it, when that cell
+drives nothing else: then the same registers move and no others. A step
+there is also kept only while the slew at each clock input between it and
+the registers stays under 60 ps at SS. The feed buffers of the tree stage
+drive one clock gate each, so the program-port gates, which reach RVT
+first, go on at their feed buffers. Each macro pin buffer is then slowed
+while its macro is clocked more than 77 ps ahead of the register mean that
+results, and kept while it stays 43 ps or more ahead, the slew at the macro
+clock pin stays under 60 ps at SS (the TT to SS ratio rose to 0.92 there)
+and setup is kept as above. A pin buffer with no step left hands on to its
+sole parent in the same way. The trim only delays, so it cannot meet the cap
+where the tree misses it.
+
+The trim alone, on the routed database of run ``full_pass_eighth`` at
+commit a4df769, took skew from 88.6 to 77.2 ps, the program-port registers
+from 261.3-336.8 to 283.4-343.9 ps and the macros from -94.5..-55.6 to
+-76.5..-57.4 ps, with the latest register at 347.0 ps and setup at +28.1 ps
+(263 steps; the trim of commit 9a712cf stopped at 80.5 ps and 279.4 ps).
 
 8 Floorplan
 ===========
