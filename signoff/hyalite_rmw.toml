@@ -141,8 +141,8 @@ needs   = ["build/hyalite_rmw/6_final.odb", "build/hyalite_rmw/6_final.spef"]
 
 # Hold-buffer share
 [[fault]]
-name    = "wide_hold_buffers"
-build   = "openroad -no_init -exit tests/faults/wide_hold_buffers.tcl"
+name    = "extra_hold_buffers"
+build   = "openroad -no_init -exit tests/faults/extra_hold_buffers.tcl"
 command = "python3 scripts/targets/targets.py --only hold_share --db build/hyalite_rmw/6_final.odb --threads 4"
 says    = "hold_buffer_share"
 needs   = ["build/hyalite_rmw/6_final.odb"]
