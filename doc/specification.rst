@@ -759,11 +759,13 @@ and setup is kept as above. A pin buffer with no step left hands on to its
 sole parent in the same way. The trim only delays, so it cannot meet the cap
 where the tree misses it.
 
-The trim alone, on the routed database of run ``full_pass_eighth`` at
-commit a4df769, took skew from 88.6 to 77.2 ps, the program-port registers
-from 261.3-336.8 to 283.4-343.9 ps and the macros from -94.5..-55.6 to
--76.5..-57.4 ps, with the latest register at 347.0 ps and setup at +28.1 ps
-(263 steps; the trim of commit 9a712cf stopped at 80.5 ps and 279.4 ps).
+On the routed layout of run ``full_pass_eighth`` the trim took skew from
+88.6 to 77.2 ps, the program-port registers from 261.3-336.8 to
+283.4-343.9 ps and the macros from -94.5..-55.6 to -76.5..-57.4 ps, with
+the latest register at 347.0 ps and setup at +28.1 ps, in 263 steps (run
+``trim_closure``, record Trim Closure). The first trim, without the parent
+steps and with a guard of 60 ps at SS, had stopped at 80.5 ps of skew and
+279.4 ps at the port.
 
 8 Floorplan
 ===========
