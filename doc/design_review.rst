@@ -318,8 +318,12 @@ are listed in the next table.
        that every sink, the spread under each gate included, is at 350 ps or
        less. Both are checked on the routed database, and the program-port
        offset goes in the offset table.
-     - Open. The review of the second clock plan (section 5, finding 3)
-       shows that the window needs a branch of its own; none is built yet.
+     - In part. The review of the second clock plan (section 5, finding 3)
+       shows that the window needs a branch of its own, and none is built.
+       The clock trim of the swap stage raises the port registers into the
+       window on the routed layout instead, where ``clock_insertion``
+       checks them: 283.4 to 343.9 ps with every sink at 347.0 ps or less
+       (run ``trim_closure``). The offset table lists the macros only.
    * - 2
      - Step 6 sets the macro offset at SS only. An offset made of tree delay
        shrinks to about 20 ps at FF, while the macro inputs (about 2,400

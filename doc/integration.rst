@@ -13,16 +13,16 @@ Hyalite-RMW Integration Notes
 Hyalite-RMW is the read-modify-write page merger of the flash controller,
 hardened as one ASAP7 block with 23 SRAM macros and a 1.0 GHz core clock.
 The controller places it four times, one instance for each group of four
-NAND channels (Hyalite-RMW Specification, section 1). The block is not
-signed off, and the open items are listed in section 8.
+NAND channels (Hyalite-RMW Specification, section 1). The open items
+are listed in section 8.
 
-Figures are from run ``release_1_0`` (release 1.0 of the block) unless a
+Figures are from run ``trim_closure`` (release 1.1 of the block) unless a
 row says otherwise. That run took the RTL of commit 911e378 through the
-flow of commit cb6b553 to detailed route (run ``full_pass_seventh``) and
-through the threshold swap ECO, the final stage and the views of commit
-94b0bd6 (record Release 1.0). The hand-off views (LEF abstract, Liberty at
-SS, TT and FF, and constraints for each mode and corner) were built from
-the same layout, and the LEF and Liberty views are committed in
+flow of commit 7b09ec7 to detailed route (run ``full_pass_eighth``) and
+through the swap stage with its clock trim, the final stage and the views
+of commit 5a60a24 (record Trim Closure). The hand-off views (LEF abstract,
+Liberty at SS, TT and FF, and constraints for each mode and corner) were
+built from the same layout, and the LEF and Liberty views are committed in
 ``views/``.
 
 1.1 Outline
@@ -199,10 +199,10 @@ of the domain.
 =============  ========  ========  ========  ========  ========  ========
 Clock          SS min    SS mean   SS max    FF min    FF mean   FF max
 =============  ========  ========  ========  ========  ========  ========
-``clk_core``   217.6     303.9     360.1     155.2     202.9     256.5
-``clk_fab``    169.2     194.9     220.2     106.2     120.9     135.1
-``clk_llr``    153.4     188.0     196.2     101.9     119.3     130.6
-``clk_scan``   299.6     398.8     444.5     213.7     263.7     316.6
+``clk_core``   214.9     301.7     317.8     150.3     199.3     213.2
+``clk_fab``    166.1     189.5     207.2     105.2     118.3     128.4
+``clk_llr``    143.4     177.2     183.7     95.8      112.5     118.9
+``clk_scan``   292.9     399.1     415.3     204.4     259.2     268.7
 =============  ========  ========  ========  ========  ========  ========
 
 All values are in ps. The top must treat each clock pin of the block as a
@@ -216,15 +216,15 @@ the stand-alone constraints, less the budgets of section 4.1).
 =============  ========  ========  ========  ========
 Clock          SS early  SS late   FF early  FF late
 =============  ========  ========  ========  ========
-``clk_core``   280.7     327.1     188.5     217.4
-``clk_fab``    178.4     211.5     111.3     130.4
-``clk_llr``    172.6     203.3     109.7     128.9
-``clk_scan``   366.1     418.8     242.4     275.6
+``clk_core``   276.6     326.9     184.7     213.9
+``clk_fab``    173.5     205.6     109.2     127.5
+``clk_llr``    162.7     191.7     104.2     120.9
+``clk_scan``   368.4     425.7     242.5     276.8
 =============  ========  ========  ========  ========
 
 The project's own target measures ``clk_core`` at SS with the derates of
-the constraints, over registers and macros, and finds 217.7 ps to
-389.5 ps with a late mean of 326.5 ps.
+the constraints, over registers and macros, and finds 216.8 ps to
+347.0 ps with a late mean of 324.8 ps.
 
 3.3 Program-port registers
 --------------------------
@@ -237,14 +237,13 @@ project's clock insertion target with the early and late derates.
 =====================  =========  =============  ============  ======
 Registers              Count      Earliest (ps)  Latest (ps)   Result
 =====================  =========  =============  ============  ======
-Program outputs        148        270.8          339.4         fail
-Behind ``prg_tready``  267        267.2          351.4         fail
+Program outputs        148        284.1          343.6         pass
+Behind ``prg_tready``  267        283.4          343.9         pass
 =====================  =========  =============  ============  ======
 
-The earliest (``u_encoder.u_stream.beat_last[1]``) misses the lower bound
-by 12.8 ps and the latest (``u_encoder.u_stream.beat_data[1][37]``) the
-upper bound by 1.4 ps. Every register behind the program outputs lies
-inside the window at its late arrival.
+The earliest (``u_encoder.u_stream.beat_data[1][62]``) lies 3.4 ps above
+the lower bound and the latest (``u_encoder.u_stream.beat_data[1][37]``)
+6.1 ps under the upper bound.
 
 3.4 Skew bars
 -------------
@@ -257,22 +256,23 @@ project's targets at SS.
 =======================  =============  ==========  =============  ======
 Bar                      Clock          Limit (ps)  Measured (ps)  Result
 =======================  =============  ==========  =============  ======
-Port skew                ``clk_core``   50          22.7           pass
-Port skew                ``clk_fab``    62.5        12.1           pass
-Port skew                ``clk_llr``    125         8.6            pass
-Port skew                ``clk_scan``   500         29.0           pass
-Domain skew              ``clk_core``   80          114.1          fail
-Domain skew              ``clk_fab``    80          70.7           pass
-Domain skew              ``clk_llr``    80          60.7           pass
-Insertion                ``clk_core``   350         389.5          fail
-Insertion                ``clk_fab``    350         239.1          pass
-Insertion                ``clk_llr``    350         216.2          pass
-Clock slew at TT         all            60          54.2           pass
+Port skew                ``clk_core``   50          17.7           pass
+Port skew                ``clk_fab``    62.5        17.3           pass
+Port skew                ``clk_llr``    125         6.3            pass
+Port skew                ``clk_scan``   500         34.4           pass
+Domain skew              ``clk_core``   80          77.2           pass
+Domain skew              ``clk_fab``    80          60.0           pass
+Domain skew              ``clk_llr``    80          57.0           pass
+Insertion                ``clk_core``   350         347.0          pass
+Insertion                ``clk_fab``    350         225.8          pass
+Insertion                ``clk_llr``    350         202.2          pass
+Clock slew at TT         all            60          47.4           pass
 =======================  =============  ==========  =============  ======
 
-All 283 port registers of ``clk_core`` stand within 23 ps of the mean. The
-latest ``clk_core`` sink is the clock pin of the dirty-line macro
-``u_ingress.u_dirty1.u_macro``.
+All 283 port registers of ``clk_core`` stand within 18 ps of the mean. The
+latest ``clk_core`` sink is the register ``u_decoder.app_write_data[599]``,
+and the 23 macros are clocked 57.4 to 76.5 ps ahead of the mean (Clock
+Offset Table).
 
 4 Port timing
 =============
@@ -320,7 +320,7 @@ period. Reset pins have no hold check.
 ---------
 
 The worst slack of each interface on the final layout, timed as in
-sign-off (``make port-timing PORT_RUN=release_1_0``,
+sign-off (``make port-timing PORT_RUN=trim_closure``,
 ``scripts/integration/port_slack.tcl`` and ``port_table.py``), is given in
 the next table for func mode. Values are in ps. The port named is the
 worst for setup, followed by the worst for hold at FF where the two
@@ -329,15 +329,15 @@ differ.
 ======================  =========  =========  =========  =========  ========================================
 Interface               Setup SS   Setup FF   Hold SS    Hold FF    Worst port
 ======================  =========  =========  =========  =========  ========================================
-Fabric stream in        50.6       281.6      42.4       16.6       ``fab_in_tdata[1]``, ``fab_in_tdata[5]``
-Completion ready in     216.3      362.4      34.0       11.1       ``cpl_tready``
-Fabric ready out        349.6      435.8      148.5      73.8       ``fab_in_tready``
-Completions out         354.5      442.4      112.0      55.2       ``cpl_tdata[17]``, ``cpl_tdata[10]``
-LLR stream in           1,088.7    1,208.4    74.4       23.3       ``llr_tdata[44]``, ``llr_tvalid``
-LLR ready out           1,186.6    1,259.1    126.5      63.2       ``llr_tready``
-Program out             376.5      466.5      105.9      53.2       ``prg_tlast``, ``prg_tuser[14]``
-Program ready in        25.3       272.1      58.8       18.8       ``prg_tready``
-Resets (maximum delay)  431.3      644.3      none       none       ``rst_core_n``
+Fabric stream in        22.6       261.3      49.3       17.7       ``fab_in_tuser``, ``fab_in_tdata[6]``
+Completion ready in     225.8      366.4      53.2       18.1       ``cpl_tready``
+Fabric ready out        340.0      431.9      157.1      77.1       ``fab_in_tready``
+Completions out         333.3      433.3      110.8      56.1       ``cpl_tvalid``, ``cpl_tdata[18]``
+LLR stream in           1,092.5    1,217.0    47.1       14.3       ``llr_tdata[8]``, ``llr_tvalid``
+LLR ready out           1,177.7    1,253.7    131.3      65.5       ``llr_tready``
+Program out             345.8      461.8      108.7      49.1       ``prg_tdata[25]``, ``prg_tdata[19]``
+Program ready in        48.5       284.8      57.8       30.1       ``prg_tready``
+Resets (maximum delay)  453.0      667.7      none       none       ``rst_core_n``
 ======================  =========  =========  =========  =========  ========================================
 
 The worst slack of each group in shift mode is given in the next table, in
@@ -346,18 +346,18 @@ ps, with the ports named in the same way.
 ======================  =========  =========  =========  =========  =================================
 Ports                   Setup SS   Setup FF   Hold SS    Hold FF    Worst port
 ======================  =========  =========  =========  =========  =================================
-Functional inputs       5,392.7    5,621.6    11.9       3.1        ``prg_tready``, ``llr_tvalid``
-Functional outputs      5,697.1    5,787.1    125.2      47.7       ``prg_tlast``, ``cpl_tvalid``
-``scan_in``             5,586.5    5,694.5    41.7       15.3       ``scan_in[9]``, ``scan_in[14]``
-``scan_out``            5,623.7    5,742.1    139.0      75.1       ``scan_out[2]``, ``scan_out[14]``
-Resets (maximum delay)  339.6      586.1      none       none       ``rst_core_n``
+Functional inputs       5,385.6    5,610.1    4.1        3.6        ``fab_in_tuser``, ``llr_tvalid``
+Functional outputs      5,683.3    5,794.6    140.3      59.7       ``cpl_tvalid``, ``llr_tready``
+``scan_in``             5,578.0    5,681.9    41.9       18.8       ``scan_in[9]``, ``scan_in[14]``
+``scan_out``            5,593.0    5,715.8    134.4      69.2       ``scan_out[2]``, ``scan_out[13]``
+Resets (maximum delay)  354.1      604.8      none       none       ``rst_core_n``
 ======================  =========  =========  =========  =========  =================================
 
 Every port slack is positive at both corners. The smallest is the hold of
-``llr_tvalid`` in shift mode at FF (3.1 ps), which the threshold swap ECO
-raised from -5.4 ps by slowing the port buffer and the two gates behind it
-(record Threshold Swap ECO); the top should not count on more hold margin
-at that pin than this.
+``llr_tvalid`` in shift mode at FF (3.6 ps here, 2.3 ps in the sign-off
+run with its own extraction), which the swap stage keeps above its 2 ps
+margin by slower flavours on the port's path (record Threshold Swap ECO).
+The top should not count on more hold margin at that pin than this.
 
 4.3 Accuracy of the views
 -------------------------
@@ -366,8 +366,8 @@ Timed through the Liberty views, the ports read more optimistic than the
 block itself. The next table gives the largest amount, in ps, by which the
 slack of a data port read through the views exceeds its slack in the block.
 It was measured on the views and layout of run ``full_pass_fourth`` and
-was not measured again on release 1.0, whose views come from the same
-writer scripts.
+was not measured again on release 1.0 or 1.1, whose views come from the
+same writer scripts.
 
 =====  ======  ===========  ===========  =====================
 Mode   Corner  Setup        Hold         Worst hold port
@@ -462,34 +462,36 @@ the tester must let it settle before the next ``clk_scan`` edge.
 The timed shift simulation of the routed netlist (FF delays,
 ``tests/scan/run_scan.sh`` with the final SPEF) shifts 64 bits through
 every chain with no mismatch and all 15,848 scan links passing. The delay
-table annotated 234,230 wires and 181,979 cell paths, with no cell missing
+table annotated 230,778 wires and 178,527 cell paths, with no cell missing
 and no wire left out; 2,176 cell paths have no matching path in the
 simulation models and are not simulated, and the macros' clock-to-output
 delays have no path in the macros' models either. This was run on the
-final database of run ``release_1_0``.
+final database of run ``trim_closure``.
 
 7 Power and IR drop
 ===================
 
 Power at the workload (func mode, SS at 0.63 V, 120.6 us) is given in the
-next table, from the sign-off run of release 1.0. The activity comes from a
+next table, from the sign-off run of release 1.1. The activity comes from a
 simulation without cell delays, so glitch power is left out, and the macro
 figures are estimates from their Liberty.
 
 =========================  ===========
 Group                      Power (mW)
 =========================  ===========
-Macros                     119.8
-Combinational cells        12.0
-Clock network              9.7
+Macros                     119.9
+Clock network              13.1
+Combinational cells        11.8
 Sequential cells           7.8
-Total                      149.3
+Total                      152.6
 =========================  ===========
 
-Leakage is 4.2 mW of the total. An instance draws about 237 mA at 0.63 V,
-and the four instances together about 597 mW.
+Leakage is 4.4 mW of the total. An instance draws about 242 mA at 0.63 V,
+and the four instances together about 610 mW. The clock network takes
+3.4 mW more than on release 1.0, whose tree had no branch feeds, macro
+feed pairs or SLVT clock gates. The share of each was not measured.
 
-The static IR drop of the block on the layout of run ``release_1_0`` is
+The static IR drop of the block on the layout of run ``trim_closure`` is
 given in the next table, with ideal supplies at the M9 pin stripes. The
 drops rest on the power above and are estimates for the same reason. The
 requirement is 3% a rail in all, and the drops of the block and the top
@@ -498,11 +500,26 @@ add, so the top is left 3% less the block's own drop.
 =====  ==========  =========  ========================================  ==================
 Rail   Drop (%)    Drop (mV)  Worst at                                  Left for the top
 =====  ==========  =========  ========================================  ==================
-VDD    1.63        10.2       ``u_decoder.u_q2.u_macro``                1.37% (8.7 mV)
-                              (116.99, 19.10 um)
-VSS    2.01        12.6       ``clkbuf_leaf_111_core_clock``            0.99% (6.3 mV)
-                              (203.15, 130.68 um)
+VDD    1.82        11.5       ``macro_clock_buffer_8``                  1.18% (7.4 mV)
+                              (69.28, 44.01 um)
+VSS    2.97        18.7       ``clkbuf_2_2_0_core_clock``               0.03% (0.2 mV)
+                              (207.14, 130.68 um)
 =====  ==========  =========  ========================================  ==================
+
+The VSS drop meets the block's 3% but leaves the top almost nothing at
+that spot. It lies in the row at y = 130.68 um between x = 190 and 220 um,
+where release 1.0 had its worst VSS pin as well (2.01% at
+``clkbuf_leaf_111_core_clock``, 4 um away). That row is in the 18.5 um
+channel between the slot B wall (top edge at y = 128.64 um) and the
+dirty-line macros (bottom edge at y = 147.12 um). The core's M5 straps
+stand 5.4 um apart elsewhere, but none crosses the channel from x = 180.6
+to 229.2 um, so the rows there reach the grid through their M1 and M2
+rails over up to 24 um. The present tree puts a level-2 buffer of
+``clk_core`` (``clkbuf_2_2_0_core_clock``) in that row. Of the block's VSS
+pins, 203 lie over 2.5% and 550 over 2%, in this channel and along
+y = 40 um under the Q macros. The top must supply VSS there with no drop of
+its own to spare, or M5 straps must be added in the channel, which needs a
+new grid and route (section 8).
 
 On run ``full_pass_fourth`` VSS dropped 3.99% at the ``clk_core`` trunk
 buffer, which stood in the top row under the merged-page macro's halo past
@@ -512,21 +529,17 @@ and of every macro (Hyalite-RMW Specification, section 7.4).
 8 Known open items
 ==================
 
-The block is not signed off. The release run of Release 1.0 (record
-Release 1.0) gives ``SIGNOFF PASS``, but the project's own clock targets
-fail. They are the following, with the figures of run ``release_1_0``.
+The release run of release 1.1 (record Trim Closure) gives
+``SIGNOFF PASS``, and the project's own targets pass on the same layout.
+The following items remain for the top.
 
-- Clock insertion. ``clk_core`` reaches 389.5 ps against the 350 ps cap,
-  with a domain skew of 114.1 ps against 80 ps, and the program-port
-  registers span 267.2 to 351.4 ps against 280 to 350 ps (section 3.3).
-  The latest sinks are macro clock pins at the leaf level. The top sees
-  the latencies of section 3.2, which are what the views carry; the
-  insertion cap is the specification's, not a timing failure at the
-  ports, whose slack is positive everywhere (section 4.2).
-- Macro clock offsets. The 23 macros stand -78.7 to +63.1 ps from the
-  ``clk_core`` mean against the -80 to -40 ps of the plan, and 12 of the
-  30 rows of the offset table lie past the 350 ps cap. Setup and hold
-  meet at every corner with these offsets.
+- VSS drop. The block drops 2.97% on VSS against 3% (section 7), so the
+  top has 0.03% left in the row at y = 130.68 um, x = 190 to 220 um, where
+  no M5 strap crosses the channel above the slot B wall. The tree of
+  release 1.0 had 2.01% there.
+- Margins. ``clk_core`` insertion is 347.0 ps against 350 ps, its skew
+  77.2 ps against 80 ps, and the earliest program-port register 283.4 ps
+  against 280 ps. The clock trim that set them aims 3 ps inside each bar.
 
 The accuracy margins of section 4.3 were measured on an older layout. The
 macros have a typical view only, so every figure that includes a macro arc

@@ -89,6 +89,9 @@ full_pass_eighth         7b09ec7 [15]    clock tree   -8.6 ps         -0.0  +9.7
 full_pass_eighth         7b09ec7         global rt.   +21.9 ps        0     +10.0     0         .    13,271 um2 (cells)
 full_pass_eighth         7b09ec7         route        .               .     .         .         0    3 h 41 min (14), 39.2 GB
 full_pass_eighth         7b09ec7         swap ECO     +22.6 ps        0     +3.6      .         .    clk_core 347.0 ps, skew 80.5 ps
+trim_closure             5a60a24 [16]    swap ECO     +22.6 ps        0     +3.6      .         .    clk_core 347.0 ps, skew 77.2 ps
+trim_closure             2821780 [17]    final        +22.6 ps        0     +2.3      .         0    record written, SIGNOFF FAIL
+trim_closure             c5afda9 [17]    final        +22.6 ps        0     +2.3      .         0    release run, SIGNOFF PASS
 =======================  ==============  ===========  ==============  ====  ========  ========  ===  ==============================
 
 TNS is in ns for the global-route runs. The clock-tree and global-route runs
@@ -224,3 +227,12 @@ threads, whose stages to placement came from the build of
 ``full_pass_seventh`` with the same content stamps. Its swap ECO row is the swap
 stage's last round with the trim (setup at SS in functional mode, hold at
 FF in both modes, sign-off constraints, one corner a session).
+
+Rows recorded in Trim Closure. [16]
+``trim_closure`` continues the build of ``full_pass_eighth`` from the swap
+stage at commit 5a60a24 (the trim with the 75 ps register slew guard and
+the sole-parent steps), 14 threads; its swap ECO row is the stage's last
+round, as for ``full_pass_eighth``. [17] The ``--record`` run (views of
+commit 2821780) failed only faults, 6 of 7, since the planted
+``wide_hold_buffers`` no longer broke the 10% share on this layout; the
+release run at c5afda9 ran with the fault that replaced it.

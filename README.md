@@ -10,154 +10,120 @@ macros and is placed four times in the controller.
 
 ## Status
 
-This is release 1.0 of the block. Its release run, `signoff run
-signoff/hyalite_rmw.toml --release` at commit d465fea, ends `SIGNOFF PASS`
-with 31 checks passing, after a `--record` run wrote this layout's figures
-into `runs/signoff.csv`. The block is still **not signed off** as the
-requirements define it, because the project's own clock targets fail and
-the build is not one `make signoff` from an empty build folder. Every
-figure below comes from run `release_1_0` unless a row names another run
-(record Release 1.0).
+This is release 1.1 of the block. Its release run, `signoff run
+signoff/hyalite_rmw.toml --release` at commit c5afda9, ends `SIGNOFF
+PASS` with 31 checks passing, after a `--record` run wrote this
+layout's figures into `runs/signoff.csv` (commit c5afda9). That record
+run failed only its planted-fault check, because one planted fault no
+longer made a bad input on this layout, and the fault was replaced before
+the release run (record Trim Closure, section 4). Every project
+target script and own check passes on the same build: the clock targets,
+the offset table, the hold-buffer and SLVT shares, the outline, the scan
+enable check, the read-back of the views, the timed scan shift and the
+four-state check. Every figure below comes from run `trim_closure` unless a
+row names another run (record Trim Closure).
 
-Run `release_1_0` continues the clean `make signoff` of commit cb6b553 (run
-`full_pass_seventh`: synthesis to detailed route from an empty build
-folder) at commit 94b0bd6, from the threshold swap ECO stage, the first
-stage whose inputs changed. The stages after it (final, GDS, views and the
-own checks) were all run again; its own sign-off step was stopped once
-slack and electrical had passed, and `signoff run --release` then judged
-the same build in full at commit de219b0, with the views of that run
-committed. The RTL is frozen except for one change with a reason (commit
-911e378), and so is the outline (die 279.072 x 233.280 um).
+Run `trim_closure` continues the build of run `full_pass_eighth` (a `make
+signoff` of commit 7b09ec7 whose stages to placement came from the clean
+run of commit cb6b553 with the same content stamps) from the swap stage,
+the first stage whose inputs changed, at commit 5a60a24, with `make views`
+and 14 threads. The stages from synthesis to detailed route were not run
+again in it, and no `make signoff` from an empty build folder has been
+made of this flow: by the content stamps of the Makefile that run would
+repeat these stages' inputs, though not their thread counts, so it is not
+shown to give this layout. The RTL is frozen
+except for one change with a reason (commit 911e378), and so is the
+outline (die 279.072 x 233.280 um).
 
-Closed on this layout: setup and hold in both modes at SS, TT and FF (the
-swap ECO mended the last three shift-mode hold misses without a new
-route), slew and capacitance, equivalence, rtl, structure, mutants, DRC,
-LVS, the grid, IR drop, power, the sign-off clock bars, gate simulation,
-the hold-buffer share (5.26%), the SLVT share, the floorplan outline, the
-scan enable check, the read-back of the views, the timed scan shift and the planted faults of every own check.
+The clock of this layout comes from the tree of commit 90e100d (branch
+feeds, SLVT clock gates, macro feed and pin buffer pairs), the
+resistance-aware global route with less capacity on M2 and M3 (record
+Route Layer Settings), and the clock trim of the swap stage (Specification,
+section 7.4), which slows leaf clock gates and buffers on the routed layout
+by threshold swap. Since commit a4df769 the trim keeps 75 ps of clock slew
+at SS at a register (60 ps at TT, the sign-off bar, at the measured TT to
+SS ratio) and goes on at a clock cell's sole parent when the cell has no
+step left. That took the last two clock misses of run `full_pass_eighth`
+in: skew from 80.5 to 77.2 ps and the earliest program-port register from
+279.4 to 283.4 ps (Hyalite-RMW Design Review, section 10, reviews the
+change).
 
-Open: clk_core insertion (389.5 ps against 350 ps) and skew (114.1 ps
-against 80 ps), the program-port window (267.2 to 351.4 ps against 280 to
-350 ps), the macro clock offsets (-78.7 to +63.1 ps against -80 to
--40 ps) and the 12 offset-table rows past the insertion cap. On the later
-layout of run `full_pass_eighth` (below) only the skew and the port window
-still miss, by 0.5 and 0.6 ps, and they stand in the pending row
-`clock_insertion` with their cause and attempts. Since commit 90e100d the flow
-feeds late clock branches from upper tree nets, uses SLVT clock gates and
-gives each macro a feed and pin buffer pair (records Clock Branch Feeds
-and Macro Clock Feeds). On the placement of this run that took the latest
-clk_core register at the tree stage from 405.4 to 376.0 ps by the
-estimate, with every macro inside its range, and met setup and hold at
-global route. By the global route's own estimate, however, the clk_core
-arrivals rose 30 ps over the tree stage's (6 ps before), through a slower
-trunk and the feeds' load on the upper nets, so the change is not shown to
-improve the routed tree. It has not been routed, and the release layout
-does not have it.
-
-Since the commit of record Route Layer Settings the global route assigns
-layers by their resistance and gives M2 and M3 less capacity (0.6 and
-0.45). The slow trunk above was the plain assignment's: it had put the
-trunk on M4. On the tree of commit 90e100d the global-route stage's own
-estimate then put the clk_core registers at 318.3 to 356.5 ps (run
-`grt_stage_adjusted`; 352.3 to 405.0 ps before, run `grt_stage_feeds`) and the macros 57.2 to 82.0 ps ahead of their mean, with
-setup and hold met and 3,649 hold buffers (2.81%). With the adjustments
-alone, the release tree's detailed route (run `route_adjust`) had half the violations after
-its second pass, ended clean with 21% less CPU time (30 h 28 min, 35.7 GB
-at its peak) and gave the same routed clock. Neither change has been
-routed with the tree of commit 90e100d, so the routed clock of the
-committed flow is still not known.
-
-Run `full_pass_eighth` (record Eighth Full Pass) is the first routed
-layout of that flow, a `make signoff` of commit 7b09ec7 (14 threads) whose
-stages to placement came from the build of `full_pass_seventh` with the
-same content stamps. Its detailed route ended clean after seven passes
-(3 h 41 min, 39.2 GB at its peak). Since commit 9a712cf the swap stage
-first trims the clock on the routed layout, slowing leaf clock gates and
-buffers by threshold swap (Specification, section 7.4). The project's
-target scripts on its final database give clk_core insertion 347.0 ps
-(cap met; 389.5 ps on the release layout), skew 80.5 ps (114.1 ps), the
-program-port registers at 279.4 to 343.9 ps (267.2 to 351.4 ps), the
-macro offsets at -76.4 to -57.3 ps (pass; -78.7 to +63.1 ps) and none of
-the 30 offset-table rows past the cap (12 of 30). Before the trim the
-same layout read 88.6 ps of skew and 261.3 ps at the earliest port
-register. The session ended before this layout's views and sign-off run,
-so the table below still gives the release layout, and this layout is not
-signed off.
-
-![Block picture](runs/release_1_0.png)
+![Block picture](runs/trim_closure.png)
 
 The picture shows the die and core outline, the 23 macros by name, the
 standard cells coloured by unit and the routed clk_core trunk (black) from
 the clock root on the east edge. It was drawn by `flow/block_image.py`
-(`make picture`) from the final database of run `release_1_0`.
+(`make picture`) from the final database of run `trim_closure`.
 
-The table gives each target against its result on run `release_1_0`; the
-sign-off rows come from its release run, the others from the project's own
-checks run by its `make signoff`.
+The table gives each target against its result on run `trim_closure` and
+on the previous release; the sign-off rows come from its release run, the
+others from the project's own checks, run on the same build.
 
-| Target | Limit | `release_1_0` | Source |
-|---|---|---|---|
-| Sign-off verdict | `SIGNOFF PASS` under the release bars | `SIGNOFF PASS`, 31 passed (release run at d465fea) | sign-off run |
-| Page time at three iterations | 7,600 cycles or fewer | 7,488 cycles (18 of 18 items) | sign-off bench |
-| RTL coverage, mutants | pass | pass (lines 98.9%, branches 98.2%, mutants 96.7%, control mutants 90%) | sign-off coverage, mutants |
-| Equivalence, rtl match, structure | pass | pass | sign-off equiv, rtl, structure |
-| Crossings, LVS, DRC, grid, placement, routing, gate simulation, SDC, macros, size, clocks | pass | pass; lock and rebuilt pass too | sign-off run |
-| Setup at SS | 0 ps or better | +18.4 ps (clk_core, SS), met in both modes at every corner | sign-off slack |
-| Hold at FF | 0 ps or better | +1.5 ps (a scan link at FF), met in both modes at every corner | sign-off slack |
-| Slew, capacitance, port buffers | Liberty's limits, a buffer at every port that switches | pass (13 of 13 items) | sign-off electrical |
-| Static IR drop | 3% a rail | VDD 1.63%, VSS 2.01% (estimates: typical-only macro power) | sign-off ir |
-| Power at the workload | | 149.3 mW (estimate), of which the macros 119.8 mW | sign-off power |
-| Planted faults of the own checks | each check fails once | pass, 7 of 7 (each own check fails on its planted fault) | sign-off faults |
-| clk_core insertion and skew | 350 ps, 80 ps | 389.5 ps, skew 114.1 ps (fail; the sixth pass had 453.1 ps and 228.9 ps) | target `clock_insertion` |
-| clk_fab / clk_llr insertion and skew | 350 ps, 80 ps | 239.1 / 216.2 ps, skew 70.7 / 60.7 ps (pass) | same |
-| Program-port registers | 280 to 350 ps | 267.2 to 351.4 ps (fail) | same |
-| Macro clock offset | -80 to -40 ps | -78.7 to +63.1 ps (fail) | target `clock_offsets` |
-| Offset table, insertion cap | every offset within 350 ps | 12 of 30 rows over (up to 389.5 ps) | `make offset-table` |
-| Hold buffers at FF | under 10% of cell area | 5.26% (7,038 buffers, 713.1 of 13,553.2 um2) | target `hold_share` |
-| SLVT share | 35% or less | 0.81% (767 of 94,907 cells) | target `slvt_share` |
-| Starting utilization, aspect | 53%, 1.2:1 | pass (53.04%, 1.20) | target `floorplan_outline` |
-| Scan enable | every register a scan flop on `scan_en` | pass (15,864 registers) | `make scan-enable-check` |
-| Scan shift, timed at FF | every chain, every wire annotated | 16 chains and 15,848 links without a mismatch; 234,230 wires annotated, none left out | `tests/scan/run_scan.sh` with the SPEF |
-| Hand-off views read back | every mode and corner | pass (func and shift at SS, TT, FF) | `make views-check` |
-| Detailed route | clean | 0 violations, 3 h 32 min, 37.8 GB (run `full_pass_seventh`) | route log |
-| Swap ECO | no new route | 4 cells to a slower flavour, 1 round, 8 min 36 s | stage `swap` |
+| Target | Limit | `trim_closure` | `release_1_0` | Source |
+|---|---|---|---|---|
+| Sign-off verdict | `SIGNOFF PASS` under the release bars | `SIGNOFF PASS`, 31 passed (release run at c5afda9) | `SIGNOFF PASS`, 31 passed | sign-off run |
+| Page time at three iterations | 7,600 cycles or fewer | 7,488 cycles (18 of 18 items) | 7,488 cycles | sign-off bench |
+| RTL coverage, mutants | pass | pass (lines 98.9%, branches 98.2%, mutants 96.7%, control mutants 90%) | same | sign-off coverage, mutants |
+| Equivalence, rtl match, structure | pass | pass | pass | sign-off equiv, rtl, structure |
+| Crossings, LVS, DRC, grid, placement, routing, gate simulation, SDC, macros, size, clocks | pass | pass; lock and rebuilt pass too | pass | sign-off run |
+| Setup at SS | 0 ps or better | +22.6 ps (`fab_in_tuser` to `fab_in_tready`, clk_fab), met in both modes at every corner | +18.4 ps | sign-off slack |
+| Hold at FF | 0 ps or better | +2.3 ps (`llr_tvalid` in shift mode), met in both modes at every corner | +1.5 ps | sign-off slack |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at every port that switches | pass (13 of 13 items) | pass | sign-off electrical |
+| Static IR drop | 3% a rail | VDD 1.82%, VSS 2.97% (estimates: typical-only macro power) | 1.63%, 2.01% | sign-off ir |
+| Power at the workload | | 152.6 mW (estimate), of which the macros 119.9 mW | 149.3 mW | sign-off power |
+| Planted faults of the own checks | each check fails once | pass, 7 of 7 | 7 of 7 | sign-off faults |
+| clk_core insertion and skew | 350 ps, 80 ps | 347.0 ps, skew 77.2 ps (pass) | 389.5 ps, 114.1 ps (fail) | target `clock_insertion` |
+| clk_fab / clk_llr insertion and skew | 350 ps, 80 ps | 225.8 / 202.2 ps, skew 60.0 / 57.0 ps (pass) | 239.1 / 216.2 ps, 70.7 / 60.7 ps | same |
+| Program-port registers | 280 to 350 ps | 283.4 to 343.9 ps (pass) | 267.2 to 351.4 ps (fail) | same |
+| Macro clock offset | -80 to -40 ps | -76.5 to -57.4 ps (pass) | -78.7 to +63.1 ps (fail) | target `clock_offsets` |
+| Offset table, insertion cap | every offset within 350 ps | 0 of 30 rows over | 12 of 30 rows over | `make offset-table` |
+| Hold buffers at FF | under 10% of cell area | 2.81% (3,649 buffers, 372.4 of 13,271.4 um2) | 5.26% | target `hold_share` |
+| SLVT share | 35% or less | 1.90% | 0.81% | target `slvt_share` |
+| Starting utilization, aspect | 53%, 1.2:1 | pass (53.04%, 1.20) | pass | target `floorplan_outline` |
+| Scan enable | every register a scan flop on `scan_en` | pass (15,864 registers) | pass | `make scan-enable-check` |
+| Scan shift, timed at FF | every chain, every wire annotated | 16 chains and 15,848 links without a mismatch; 230,778 wires annotated, none left out | pass | `tests/scan/run_scan.sh` with the SPEF |
+| Hand-off views read back | every mode and corner | pass (func and shift at SS, TT, FF) | pass | `make views-check` |
+| Four-state simulation | no control output unknown after reset | pass | pass | `make xcheck` |
+| Detailed route | clean | 0 violations, 3 h 41 min on 14 threads, 39.2 GB (run `full_pass_eighth`) | 3 h 32 min, 37.8 GB | route log |
+| Swap stage | no new route | clock trim of 263 steps, then 5 data-path cells to a slower flavour, 13 min | 4 cells | stage `swap` |
 
 
 ## Open items
 
-- Sign-off. The release run passes, but the block is not signed off while
-  the project's own clock targets below fail.
-- Run `full_pass_eighth` (commit 7b09ec7) stopped with the session in its
-  sign-off run, after slack (36 of 36) and electrical (13 of 13) had
-  passed and before DRC, IR, clocks and the own checks that follow it. Its
-  rebuilt check fails until the views of this layout are committed.
-- Clocks: on the layout of run `full_pass_eighth` the clk_core skew is
-  80.5 ps against 80 ps and the earliest program-port register 279.4 ps
-  against 280 ps (pending row `clock_insertion`); the cap, the macro
-  offsets and the offset table pass there. The clock trim ran short on
-  nine leaf cells: the five program-port clock gates reached RVT, and four
-  gates that set the earliest register were held by the trim's slew guard
-  of 60 ps at SS, which is stricter than sign-off's 60 ps at TT. The port
-  registers still have no branch of their own (Hyalite-RMW Design Review,
-  section 4, fault 1), and the review of the trim (section 9) leaves its
-  hold cost unbounded in the trim itself and its reach limited to one
-  cell's steps. On the release layout the clock targets fail as in the
-  table.
 - Release process: the release run is not one `make signoff` from an empty
-  build folder; the stages to detailed route come from the clean run of
-  commit cb6b553, and the stages from the swap ECO on were run at commit
-  94b0bd6 in a copy of that build (record Release 1.0). In that run the
-  sign-off step of `make signoff` was stopped after slack and electrical
-  had passed, and the release run judged the same build in full.
+  build folder. The stages to placement come from the clean run of commit
+  cb6b553, the tree to detailed route from run `full_pass_eighth` at
+  commit 7b09ec7, and the stages from the swap stage on from commit
+  5a60a24, each reused by its content stamp. The sign-off verdict comes
+  from the `--record` and `--release` runs on that build, which the
+  `signoff run` inside `make signoff` would repeat.
+- IR drop: VSS drops 2.97% against 3% in the row at y = 130.68 um, x = 190
+  to 220 um, where a level-2 clk_core buffer (`clkbuf_2_2_0_core_clock`)
+  now stands beside the leaf buffer that set release 1.0's 2.01%. No M5
+  strap crosses that channel between the slot B wall and the dirty-line
+  macros from x = 180.6 to 229.2 um (5.4 um apart elsewhere). It meets the
+  block's bar but leaves the top 0.03% there (Integration Notes, section
+  7). Straps in the channel need a new grid and route.
+- Margins: clk_core insertion 347.0 ps (3.0 ps under the cap), skew
+  77.2 ps (2.8 ps), earliest port register 283.4 ps (3.4 ps), hold
+  +2.3 ps at FF in shift mode. The trim's slew guard rests on a TT to SS
+  ratio measured on one layout; the TT slew of this layout was measured
+  after the run (47.4 ps worst at a register) rather than by the stage
+  (Hyalite-RMW Design Review, section 10, fault 1, in part; fault 3, the
+  port registers against the mean, is open in the stage and 41.4 ps of
+  the 50 ps bar on this layout).
 - ECO: the buffer-insertion ECO stage's detailed route passes 20 GB within
   ten minutes (record ECO Memory), so it stays outside the chain; the
   threshold swap ECO, which needs no new route, is in the chain.
-- The smallest hold margin is 1.5 ps at FF on a scan link (QN to SI) that
-  the swap ECO cannot slow, and 3.1 ps on `llr_tvalid` in shift mode.
-- Hyalite-RMW Design Review, section 6 (the scan re-stitch), leaves faults
-  1 to 4 open, and section 7 (the load limit on clock-tree moves) leaves
-  seven of eight open in the flow (fault 4, the macro feeds, is in the flow
-  since commit 90e100d but not routed).
+- A hold swap on a cell shared with a functional path (`_078671_`) costs
+  4.3 ps of setup at SS (+26.9 to +22.6 ps in the swap stage's session).
+- Hyalite-RMW Design Review leaves faults open: section 4 fault 3 (the
+  shift-mode crossings are timed and repaired by the flow) and fault 1 in
+  part (the port registers have no branch of their own, and the trim
+  brings them into their window), section 5 findings, section 6 faults 1
+  to 4, seven of eight in section 7, nine of thirteen in section 8,
+  section 9 faults 5 and 6 (the trim's hold cost and its reach) and
+  section 10 fault 3.
 - The accuracy of the views against the block (Integration Notes, section
   4.3) was measured on run `full_pass_fourth` only.
 - The timed scan shift does not simulate the macros' clock-to-output
@@ -205,9 +171,10 @@ sets the thread count (default 8).
 - `doc/integration.rst`: the integration notes (outline, pins, clocks, port
   timing, resets, test, power and IR).
 - `doc/offset_table.rst`: the clock offsets, generated from the routed
-  database of run `release_1_0` by `scripts/targets/offset_table.tcl`.
+  database of run `trim_closure` by `scripts/targets/offset_table.tcl`.
 - `views/`: the committed LEF abstract and Liberty views, generated by
   `make views` (see its README).
-- `runs/`: run records, pictures and the release record (Release 1.0).
+- `runs/`: run records, pictures and the release records (Release 1.0,
+  Trim Closure).
 - `doc/code_tables.rst`: the base matrix, generated by the model.
 
