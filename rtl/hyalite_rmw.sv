@@ -152,8 +152,10 @@ module hyalite_rmw (
     // Loader and tracker
     logic         page_query_valid;
     logic [15:0]  page_query_tag;
+    logic         page_query_probe;
     logic         page_reply_valid;
     logic         page_reply_load;
+    logic         page_reply_owed;
     logic         page_reply_entry;
     logic         page_end_valid;
     logic         page_end_entry;
@@ -256,8 +258,10 @@ module hyalite_rmw (
         .llr_tready       (llr_tready),
         .page_query_valid (page_query_valid),
         .page_query_tag   (page_query_tag),
+        .page_query_probe (page_query_probe),
         .page_reply_valid (page_reply_valid),
         .page_reply_load  (page_reply_load),
+        .page_reply_owed  (page_reply_owed),
         .page_reply_entry (page_reply_entry),
         .page_end_valid   (page_end_valid),
         .page_end_entry   (page_end_entry),
@@ -325,8 +329,10 @@ module hyalite_rmw (
         .owed_retire              (owed_retire),
         .page_query_valid         (page_query_valid),
         .page_query_tag           (page_query_tag),
+        .page_query_probe         (page_query_probe),
         .page_reply_valid         (page_reply_valid),
         .page_reply_load          (page_reply_load),
+        .page_reply_owed          (page_reply_owed),
         .page_reply_entry         (page_reply_entry),
         .page_end_valid           (page_end_valid),
         .page_end_entry           (page_end_entry),

@@ -25,8 +25,10 @@ module llr_loader (
     // Tracker
     output logic         page_query_valid,
     output logic [15:0]  page_query_tag,
+    output logic         page_query_probe,
     input  logic         page_reply_valid,
     input  logic         page_reply_load,
+    input  logic         page_reply_owed,
     input  logic         page_reply_entry,
     output logic         page_end_valid,
     output logic         page_end_entry,
@@ -159,6 +161,7 @@ module llr_loader (
         HUNT,
         QUERY,
         RESUME,
+        PROBE,
         LOAD,
         FINISH
     } state_t;
@@ -211,6 +214,8 @@ module llr_loader (
             head_done = !(head_first && head_codeword == '0);
         end else if (state == QUERY && page_reply_valid && !page_reply_load && !query_void) begin
             head_done = head_valid;
+        end else if (state == PROBE && page_reply_valid && !page_reply_owed && !query_void) begin
+            head_done = head_valid;
         end else if (pack) begin
             head_done = 1'b1;
         end else if (state == LOAD && !flush && codeword == '0 && beat == '0
@@ -223,6 +228,10 @@ module llr_loader (
     // answers and may already have given the page an entry. The loader keeps
     // that entry in RESUME and loads the page when it is sent again from
     // codeword 0, so the request ends as if it had stayed owed.
+    // In RESUME the start of another page is probed at the tracker. A page
+    // that nobody owes is drained and the entry keeps waiting. A page that a
+    // younger request owes ends the entry with an abort, and its first beat is
+    // then judged afresh.
     always_ff @(posedge clk_core) begin
         if (reset_core) begin
             state          <= HUNT;
@@ -272,8 +281,22 @@ module llr_loader (
                         if (head_tag == page_tag) begin
                             state <= LOAD;
                         end else begin
+                            state      <= PROBE;
+                            query_void <= 1'b0;
+                        end
+                    end
+                end
+
+                PROBE: begin
+                    if (flush) begin
+                        query_void <= 1'b1;
+                    end
+                    if (page_reply_valid) begin
+                        if (page_reply_owed && !query_void && !flush && !entry_abort[page_entry]) begin
                             state        <= FINISH;
                             finish_abort <= 1'b1;
+                        end else begin
+                            state <= RESUME;
                         end
                     end
                 end
@@ -313,8 +336,11 @@ module llr_loader (
         end
     end
 
-    assign page_query_valid = state == QUERY;
-    assign page_query_tag   = page_tag;
+    // A probe asks for the waiting first beat's tag, which the tracker takes
+    // in the first cycle of the query
+    assign page_query_valid = state == QUERY || state == PROBE;
+    assign page_query_tag   = state == PROBE ? head_tag : page_tag;
+    assign page_query_probe = state == PROBE;
 
     // ------------------------------------------------------------------------
     // Packing

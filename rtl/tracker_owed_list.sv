@@ -27,8 +27,10 @@ module tracker_owed_list (
     // Page queries from the loader
     input  logic        page_query_valid,
     input  logic [15:0] page_query_tag,
+    input  logic        page_query_probe,
     output logic        page_reply_valid,
     output logic        page_reply_load,
+    output logic        page_reply_owed,
     output logic        page_reply_entry,
 
     // Page given to an entry, in the cycle of the decision
@@ -159,19 +161,26 @@ module tracker_owed_list (
     // the oldest has the tag and is malformed: drain and retire
     // the oldest has the tag and is in an entry: load and retire
     // the oldest has the tag and is still queued: wait
+    // A probe comes from a request that already holds its load and waits for
+    // its page again. It only asks whether a younger request owes the tag,
+    // and changes nothing in the list.
     logic decide_drain;
+    logic decide_owed;
     logic decide_lost;
     logic decide_malformed;
     logic decide_load;
 
     always_comb begin
         decide_drain     = 1'b0;
+        decide_owed      = 1'b0;
         decide_lost      = 1'b0;
         decide_malformed = 1'b0;
         decide_load      = 1'b0;
         if (query_state == QUERY_DECIDE) begin
             if (!any_match) begin
                 decide_drain = 1'b1;
+            end else if (page_query_probe) begin
+                decide_owed = 1'b1;
             end else if (!head_match) begin
                 decide_lost = 1'b1;
             end else if (head_state == ITEM_MALFORMED) begin
@@ -204,7 +213,7 @@ module tracker_owed_list (
                     query_state <= QUERY_DECIDE;
                 end
                 QUERY_DECIDE: begin
-                    if (decide_drain || decide_malformed || decide_load) begin
+                    if (decide_drain || decide_owed || decide_malformed || decide_load) begin
                         query_state <= QUERY_REPLY;
                     end else begin
                         query_state <= QUERY_COMPARE;
@@ -234,13 +243,15 @@ module tracker_owed_list (
         if (reset) begin
             page_reply_valid <= 1'b0;
             page_reply_load  <= 1'b0;
+            page_reply_owed  <= 1'b0;
             page_reply_entry <= 1'b0;
             owed_retire      <= 1'b0;
             lost_valid       <= 1'b0;
             lost_entry       <= 1'b0;
         end else begin
-            page_reply_valid <= decide_drain || decide_malformed || decide_load;
+            page_reply_valid <= decide_drain || decide_owed || decide_malformed || decide_load;
             page_reply_load  <= decide_load;
+            page_reply_owed  <= decide_owed;
             page_reply_entry <= item_entry[head_slot];
             owed_retire      <= retire;
             lost_valid       <= decide_lost && head_state == ITEM_ENTRY;
