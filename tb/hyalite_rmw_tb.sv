@@ -712,11 +712,13 @@ module hyalite_rmw_tb;
 
   llr_page_t llr_queue [$];
   llr_page_t llr_page;
-  bit        llr_active  = 1'b0;
-  bit        llr_started = 1'b0;
-  int        llr_index   = 0;
-  bit        llr_cancel  = 1'b0;
-  bit        llr_restart = 1'b0;
+  bit        llr_active      = 1'b0;
+  bit        llr_started     = 1'b0;
+  int        llr_index       = 0;
+  bit        llr_cancel      = 1'b0;
+  bit        llr_restart     = 1'b0;
+  bit        llr_drop        = 1'b0;
+  realtime   llr_accept_time = 0.0;
 
   function automatic void push_raw_page(int r, logic [15:0] tag, int lib0, int lib1, int lib2, int lib3,
                                         int beats, real delay_ns);
@@ -759,6 +761,7 @@ module hyalite_rmw_tb;
   endfunction
 
   function automatic void llr_accepted();
+    llr_accept_time = $realtime;
     if (llr_index == 0) begin
       llr_started = 1'b1;
       if (llr_page.request != NO_REQUEST) begin
@@ -799,6 +802,11 @@ module hyalite_rmw_tb;
         llr_started = 1'b0;
         busy        = 1'b0;
       end
+    end
+    if (llr_drop) begin
+      llr_drop   = 1'b0;
+      llr_active = 1'b0;
+      busy       = 1'b0;
     end
 
     if (!busy) begin
@@ -2156,6 +2164,134 @@ module hyalite_rmw_tb;
   endtask
 
   // ============================================================================
+  // Pages sent again after rst_llr_n
+  // ============================================================================
+
+  localparam int RESEND_PLAIN   = 0;
+  localparam int RESEND_UNOWED  = 1;
+  localparam int RESEND_YOUNGER = 2;
+  localparam int RESEND_LOST    = 3;
+
+  // Returns just after the clk_llr edge on which llr_tready fell behind the
+  // page of r. llr_accept_time then holds the last beat that the port took.
+  task automatic wait_port_full(int r, real timeout_ns);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    wait_page_offered(r, 1, timeout_ns);
+    while (!(llr_active && llr_page.request == r && !llr_tready) && $realtime < limit) begin
+      @(posedge clk_llr);
+      #0.1;
+    end
+    if (!(llr_active && llr_page.request == r && !llr_tready))
+      fail($sformatf("llr_tready did not fall behind the page of tag %h", req_tag[r]));
+  endtask
+
+  // rst_llr_n alone. Once the port has closed, the source drops its page in
+  // progress, so the pages queued behind it go next from codeword 0.
+  task automatic pulse_llr_drop(real length_ns);
+    note($sformatf("rst_llr_n for %0.1f ns, page in progress dropped", length_ns));
+    rst_llr_n = 1'b0;
+    #10.0;
+    llr_drop = 1'b1;
+    #(length_ns - 10.0);
+    rst_llr_n = 1'b1;
+  endtask
+
+  // Both entries wait for prg_tready, and the page start of a queued request
+  // waits at the tracker with the LLR FIFO full. rst_llr_n falls delay_ns
+  // after the last beat taken, less than 100 ns after the end of the page
+  // ahead, which the NAND path must therefore send again before the waiting
+  // page.
+  task automatic llr_resend_round(int kind, real delay_ns, bit reported);
+    int          first;
+    int          second;
+    int          lost;
+    int          waiting;
+    int          younger;
+    int          again;
+    logic [15:0] stray;
+    realtime     last_beat;
+
+    prg_hold = 1'b1;
+    first   = make_request(1, 1, 1, 1, '0);
+    second  = make_request(1, 1, 1, 1, '0);
+    waiting = make_request(1, 1, 1, 1, mask_with_lines(7));
+    if (reported) begin
+      req_tag[first]   = 16'h366a;
+      req_tag[second]  = 16'h0766;
+      req_tag[waiting] = 16'ha850;
+    end
+
+    // requests and first deliveries
+    push_request(first);
+    push_page(first, 0.0);
+    push_request(second);
+    push_page(second, 0.0);
+    if (kind == RESEND_LOST) begin
+      lost = make_request(1, 1, 1, 1, '0);
+      expect_status(lost, status_bit(STATUS_NO_LLR));
+      push_request(lost);
+    end
+    push_request(waiting);
+    push_page(waiting, 0.0);
+    if (kind == RESEND_YOUNGER) begin
+      younger = make_request(1, 1, 1, 1, random_mask());
+      expect_status(waiting, status_bit(STATUS_LLR_ABORT));
+      push_request(younger);
+    end
+    wait_port_full(waiting, 40000.0);
+    if (req_page_time[waiting] - req_page_end[second] > 2.0 * LLR_HALF + 0.001)
+      fail("the waiting page did not follow the page ahead at full rate");
+
+    // pages sent again, queued behind the page in progress
+    push_page(second, 0.0);
+    if (kind == RESEND_UNOWED) begin
+      do
+        stray = fresh_tag();
+      while (stray == req_tag[first] || stray == req_tag[second] || stray == req_tag[waiting]);
+      push_raw_page(NO_REQUEST, stray, pick_codeword(1, 1), pick_codeword(1, 1), pick_codeword(1, 1),
+                    pick_codeword(1, 1), PAGE_LLR_BEATS, 0.0);
+    end
+
+    // The waiting page is lost this time instead of coming again, so the
+    // younger page starts first without breaking the page order.
+    if (kind == RESEND_YOUNGER)
+      push_page(younger, 0.0);
+    else
+      push_page(waiting, 0.0);
+
+    // rst_llr_n off the clock grid
+    last_beat = llr_accept_time;
+    #(last_beat + delay_ns + 0.137 - $realtime);
+    if (llr_accept_time != last_beat)
+      fail("llr_tready opened again before rst_llr_n fell");
+    if ($realtime - req_page_end[second] >= 100.0)
+      fail("the last beat of the page ahead was taken more than 100 ns before rst_llr_n fell");
+    note($sformatf("rst_llr_n falls %0.3f ns after the last beat taken and %0.3f ns after the page ahead",
+                   $realtime - last_beat, $realtime - req_page_end[second]));
+    pulse_llr_drop(12.4);
+    #(20000.0 - 12.4);
+    prg_hold = 1'b0;
+
+    // aborted request sent again
+    if (kind == RESEND_YOUNGER) begin
+      wait_done(waiting, 40000.0);
+      again = clone_request(waiting);
+      push_request(again);
+      push_page(again, 0.0);
+    end
+    wait_idle(60000.0);
+
+    if (kind == RESEND_YOUNGER) begin
+      expect_before(waiting, younger, "the waiting request did not end before the younger one");
+      if (req_completion_time[waiting] < req_page_time[younger])
+        fail("the waiting request ended before the younger page started");
+    end
+    if (kind == RESEND_LOST)
+      expect_before(lost, waiting, "the lost request did not complete before the waiting one");
+  endtask
+
+  // ============================================================================
   // Hyalite-RMW Design Review, section 3
   // ============================================================================
 
@@ -2302,6 +2438,36 @@ module hyalite_rmw_tb;
       resend_if_aborted(target, 40000.0);
       wait_idle(40000.0);
     end
+    check_end();
+
+    // ------------------------------------------------------------------
+    // Pages sent again after rst_llr_n
+    // ------------------------------------------------------------------
+
+    check_begin("llr_resend_page_ahead");
+    llr_resend_round(RESEND_PLAIN, 61.0, 1'b1);
+    check_end();
+
+    check_begin("llr_resend_phases");
+    for (int step = 0; step < 7; step++)
+      llr_resend_round(RESEND_PLAIN, 9.83 * step, 1'b0);
+    check_end();
+
+    check_begin("llr_resend_unowed_page");
+    llr_resend_round(RESEND_UNOWED, 61.0, 1'b0);
+    check_end();
+
+    // The younger page ends the waiting request with LLR_ABORT and then loads
+    // into its own request
+    check_begin("llr_resend_younger_page");
+    llr_resend_round(RESEND_YOUNGER, 61.0, 1'b0);
+    check_end();
+
+    // The queued request ahead never gets its page, so the waiting page start
+    // sits at step 2 of the matching until that request reaches an entry and
+    // is judged lost.
+    check_begin("llr_resend_lost_request");
+    llr_resend_round(RESEND_LOST, 61.0, 1'b0);
     check_end();
   endtask
 
@@ -2485,7 +2651,7 @@ module hyalite_rmw_tb;
       "reset_sweep":         watchdog_ns = 600000.0;
       "interface":           watchdog_ns = 400000.0;
       "review_plan":         watchdog_ns = 500000.0;
-      "review_architecture": watchdog_ns = 400000.0;
+      "review_architecture": watchdog_ns = 1000000.0;
       "protocol_models":     watchdog_ns = 500000.0;
       default: begin
         $display("BENCH FAIL (unknown test %s)", test_name);
