@@ -1362,3 +1362,94 @@ trimmed register's setup gain at SS exceeds the hold that it costs at FF,
 where a step is 0.34 to 0.47 of its value at SS. The macro guard of 60 ps at
 SS gives 55.2 ps at TT at a ratio of 0.92, and the 77 ps stop leaves 3 ps
 under the skew target.
+
+11 Review of the loader's wait after an LLR reset
+=================================================
+
+Section 6.3 of the Hyalite-RMW Specification changed the loader. A page
+start whose query an LLR reset flushes still gets its reply, and when the
+reply is a load the loader keeps the entry and waits for the page to be
+sent again. While it waits, a first beat of codeword 0 with another tag is
+sent to the tracker as a probe, which reads the owed list without changing
+it. A tag that no owed request has is drained and the entry keeps waiting,
+and the tag of a younger owed request ends the waiting request with
+``LLR_ABORT``. Before the change every such beat ended the waiting request,
+including the copy of the page ahead of it that the NAND read path sends
+again after the reset. The Interface's reset rules (section 9.1) were
+corrected at the same time.
+
+The review read the Hyalite-RMW requirements, sections 5, 6, 8 and 9 of the
+Interface and sections 6.3 and 6.8 of the specification with the change. No
+code, run record or other document was read and no tool was run. The faults
+found are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 10 35 5
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Request A (tag 5) loads whole, and W's page start is flushed during
+       its query 50 ns later. The NAND read path must send A's page again,
+       but A completes first, and the fabric reuses tag 5 for request N of
+       another flash page. A's copy then ends W with ``LLR_ABORT`` and
+       loads into N, whose dirty lines are merged onto A's page.
+     - serious
+     - Count each copy that the NAND read path sends again as a page
+       requested under its tag, so that the tag is not reused before it
+       has gone. Sending nothing again, the other fix proposed, would end
+       every waiting request with ``NO_LLR``.
+     - Closed in the plan text (Interface, section 6.2). The rule binds
+       the fabric, which the testbench plays.
+   * - 2
+     - The fabric may send again a request that ended with ``LLR_ABORT``
+       only after its page was sent again, which never happens for a page
+       broken off without a reset, for a request overtaken by a younger
+       page, or for a page whose last beats sat in the LLR FIFO for more
+       than 100 ns while the loader stalled. Such a request could never be
+       sent again.
+     - moderate
+     - The fabric waits until the NAND read path has sent again every page
+       that the rule asks of it, which holds at once when nothing is due.
+       The two sides of the controller must share that knowledge, since
+       the block gives no sign of it.
+     - Closed in the plan text (Interface, section 9.1).
+   * - 3
+     - The waiting request W fails as malformed, so its entry ends the
+       wait and is freed, and the fabric sends W again under tag 6 at
+       once. W's copy then arrives ahead of the older request X's page,
+       judges X lost and loads into the new request.
+     - moderate
+     - The new request must wait for W's copy, which the rule of fault 1
+       gives, since that copy is a page requested under tag 6.
+     - Closed in the plan text with fault 1.
+   * - 4
+     - The Interface named only the younger page's case. That a page of a
+       tag nobody owes is drained during the wait was given in the
+       specification alone, and the Interface did not say whether the NAND
+       read path forgets its place on ``rst_llr_n``.
+     - minor
+     - State both in section 9.1 of the Interface.
+     - Closed in the plan text. Both waiting rules are checked by
+       ``llr_resend_unowed_page`` and ``llr_resend_younger_page``.
+
+The case that led to the change is repeated in run ``review_architecture``
+by ``llr_resend_page_ahead``, at seven reset points by
+``llr_resend_phases``, and behind a request whose page is lost by
+``llr_resend_lost_request``. Each of the five checks fails on the RTL before
+the change.
+
+Several cases did not fail. The copy of a page that has left the owed list
+is drained and the waiting request loads on its own copy. A second LLR
+reset during a probe voids the reply and leaves the owed list as it was,
+and one after the waiting page began to load ends it with ``LLR_ABORT``. A
+core or fabric reset during the wait clears every request. A page whose
+copy never comes ends the waiting request once, when a younger page starts.
+Older malformed or lost requests are judged before the waiting request
+loads, so a probe that finds the tag always finds a younger request. Two
+lost pages in a row recover and three stop the block, as section 6.3 of
+the Interface states.

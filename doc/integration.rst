@@ -406,8 +406,8 @@ Pin                Edge   Ports closed                              Domains rese
 A pin must stay low for at least 10 ns, with every clock running. Once a
 reset has been seen, the block completes its sequence even if the pin rises
 early. The sequence takes at most 40 ns from the falling edge to the last
-port closing and the logic being reset, and ports open again within 30 ns of
-the pin rising (Hyalite-RMW Interface, section 9.3). Each port closes within
+port closing and the logic being reset, and ports open again within 37.5 ns
+of the pin rising (Hyalite-RMW Interface, section 9.3). Each port closes within
 four cycles of its own clock (Hyalite-RMW Interface, section 9.2), and
 ``llr_tready`` is the last, within 10 ns (Hyalite-RMW Specification,
 section 7.2).
@@ -427,9 +427,10 @@ The neighbours must follow the resets as the Interface states in section
 9.1. After ``rst_core_n`` or ``rst_fab_n`` the fabric sends again every
 request that had no completion, and the NAND read path starts no page of a
 request accepted before the reset. After ``rst_llr_n`` alone the NAND read
-path sends again, from codeword 0, every page of which any beat was accepted
-less than 100 ns before the pin fell. The sequencer discards a program
-stream that a reset cut off without ``prg_tlast``.
+path sends again, from codeword 0, every page that it had begun and not
+finished when the pin fell, and every page of which any beat was accepted
+from 100 ns before the pin fell until ``llr_tready`` closed. The sequencer
+discards a program stream that a reset cut off without ``prg_tlast``.
 
 6 Test
 ======

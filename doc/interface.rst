@@ -18,7 +18,9 @@ ports. The numbers and rules here are the ones that the testbench checks.
 Every stream follows AXI4-Stream. A beat transfers in a cycle in which
 ``tvalid`` and ``tready`` are both high. A sender never withdraws ``tvalid``
 or changes the beat while ``tready`` is low, except that the block drops
-``cpl_tvalid`` and ``prg_tvalid`` when a reset closes the port (section 9.2).
+``cpl_tvalid`` and ``prg_tvalid`` when a reset closes the port (section 9.2),
+and the NAND read path withdraws the first beat of a page that is still
+waiting when ``rst_core_n`` or ``rst_fab_n`` closes ``llr`` (section 9.1).
 All reset pins are active low and asynchronous to every clock.
 
 2 Ports
@@ -121,9 +123,11 @@ the new beat starts a new packet. Beats after the expected last beat of a
 malformed request are dropped up to its ``fab_in_tlast`` or to the next beat
 with ``fab_in_tuser`` set, whichever comes first.
 
-A malformed request is still owed its LLR page. It completes with status
-``MALFORMED`` when its packet ends, its LLR page is drained, and no data of
-it is programmed.
+A malformed request ends at the beat that makes it malformed (an early
+``fab_in_tlast``, a beat with ``fab_in_tuser`` set, or beat
+``2 x popcount(mask)`` without ``fab_in_tlast``). It completes with status
+``MALFORMED`` from then on, without waiting for its LLR page, which is
+drained when it comes. No data of it is programmed.
 
 4.3 Request credit
 ------------------
@@ -155,8 +159,8 @@ A page is four codewords of 544 beats, in codeword order 0 to 3, with the
 first-beat bit on beat 0 and ``llr_tlast`` on beat 543 of each. The NAND read
 path delivers pages in the order in which their merge requests were accepted
 at ``fab_in``, one page for every merge request, well formed or not. The
-first beat of a page must come at least 20 ns after its header was accepted
-at ``fab_in``, so that the request's tag has reached the owed list.
+first beat of a page must not be offered until 20 ns after its header was
+accepted at ``fab_in``, so that the request's tag has reached the owed list.
 
 6 Page matching and ordering
 ============================
@@ -199,7 +203,8 @@ drops that beat instead.
 A tag may be sent again as soon as its completion has left. An LLR page is
 matched to the oldest owed request with its tag, so the fabric must not reuse
 a tag for another flash page until every LLR page requested under the tag has
-been delivered.
+been delivered, including each copy that the NAND read path sends again
+after ``rst_llr_n`` (section 9.1).
 
 6.3 Lost pages
 --------------
@@ -207,6 +212,9 @@ been delivered.
 A request judged lost completes with status ``NO_LLR``. Its data is never
 programmed. A request whose page is lost and that has no younger request
 whose page arrives is never completed, because the block has no timer.
+Three lost pages in a row can stop the block for good, because the dirty
+lines of the third request then fill the stream FIFO behind both tracker
+entries and no younger request can enter.
 
 6.4 Completion order
 --------------------
@@ -253,15 +261,15 @@ Bits            Field
 
 The status codes are listed in the next table.
 
-=====  ================  =====================================================  ============================
-Code   Name              Meaning                                                Iterations field
-=====  ================  =====================================================  ============================
-0      ``OK``            page programmed                                        most taken by a codeword
-1      ``UNCORRECTABLE`` a codeword reached the iteration cap                   the cap
-2      ``MALFORMED``     the request broke the packet rules                     0
-3      ``NO_LLR``        the LLR page was lost                                  0
-4      ``LLR_ABORT``     the LLR page broke off or the LLR domain was reset     0
-=====  ================  =====================================================  ============================
+=====  =================  =====================================================  ============================
+Code   Name               Meaning                                                Iterations field
+=====  =================  =====================================================  ============================
+0      ``OK``             page programmed                                        most taken by a codeword
+1      ``UNCORRECTABLE``  a codeword reached the iteration cap                   the cap
+2      ``MALFORMED``      the request broke the packet rules                     0
+3      ``NO_LLR``         the LLR page was lost                                  0
+4      ``LLR_ABORT``      the LLR page broke off or the LLR domain was reset     0
+=====  =================  =====================================================  ============================
 
 When a page fails for more than one reason, the first one that the merge
 tracker sees is reported.
@@ -287,11 +295,17 @@ The NAND read path must follow these resets as follows. After ``rst_core_n``
 or ``rst_fab_n`` it must not start any page of a request accepted before the
 reset (the rest of a page already started may still arrive, and is dropped).
 After ``rst_llr_n`` alone it must send again, from codeword 0, every page
-of which any beat was accepted less than 100 ns before the pin fell, because
-beats held in the LLR FIFO are lost. A page whose start was waiting for the
-merge tracker's answer when the reset came stays with its request, and loads
-when it is sent again. The fabric must not send again a request that ended
-with ``LLR_ABORT`` before the NAND path has sent its page again. The fabric
+that it had begun and not finished when the pin fell, and every page of
+which any beat was accepted from 100 ns before the pin fell until
+``llr_tready`` closed, because beats held in the LLR FIFO are lost. A page
+whose start was waiting for the merge tracker's answer when the reset came
+stays with its request, and loads when it is sent again. While it waits, a
+page whose tag no owed request has is drained, as in section 6.1, step 1. If
+a younger request's page starts first, the request ends with ``LLR_ABORT``.
+The NAND read path keeps its place in the page order across ``rst_llr_n``.
+The fabric must not send again a request that ended with ``LLR_ABORT``
+until the NAND read path has sent again every page that this rule asks of
+it, because a copy sent later would load into the new request. The fabric
 sender is taken to share ``rst_fab_n``.
 
 9.2 Handshakes
@@ -322,4 +336,4 @@ Each reset pin must stay low for at least 10 ns, with every clock running.
 Once a reset has been seen, the block finishes its reset sequence even if the
 pin rises early. The sequence takes at most 40 ns from the falling edge to the
 last port closing and the logic being reset, and ports open again within
-30 ns of the pin rising.
+37.5 ns of the pin rising.

@@ -26,7 +26,7 @@ the Hyalite-RMW Interface. This document gives the code, the decoder and its
 schedule, the memories, the units and their signals, the clocking, the
 floorplan and the power grid.
 
-The RTL is frozen as it stands at commit 295e92c, the last commit to change
+The RTL is frozen as it stands at commit 358812c, the last commit to change
 it. From here an RTL change needs a reason from a report, a review or a
 failing test. The outline of section 8 is frozen with it.
 
@@ -106,20 +106,20 @@ parity columns) is always 0.
 ``ldpc_code_pkg`` holds flat packed constants, indexed by part-select. The
 generator is ``model/gen_code_pkg.py`` and the file says that it is generated.
 
-==========================  =============================  ==========================================
-Constant                    Element                        Index
-==========================  =============================  ==========================================
-``LAYER_COLUMN``            8 bits, block column           ``(l * 68 + p) * 8``, ``p`` ascending column
-``LAYER_SHIFT``             6 bits, shift                  ``(l * 68 + p) * 6``
-``COLUMN_LAYER``            3 bits, layer                  ``(c * 4 + k) * 3``, ``k`` ascending layer
-``COLUMN_SHIFT``            6 bits, shift                  ``(c * 4 + k) * 6``
-``COLUMN_POSITION``         7 bits, position ``p``         ``(c * 4 + k) * 7``
-``ENCODER_STEPS``           integer, program length
-``ENCODER_PROGRAM``         16 bits, one step              ``n * 16``
-``ENCODER_DENSE``           64 bits, row of D              ``i * 64``
-``ENCODER_PARITY_REGISTER`` 4 bits, register of column     ``j * 4`` for parity column ``128 + j``
-``FREE_PARITY_BIT``         integer
-==========================  =============================  ==========================================
+===========================  =============================  ==========================================
+Constant                     Element                        Index
+===========================  =============================  ==========================================
+``LAYER_COLUMN``             8 bits, block column           ``(l * 68 + p) * 8``, ``p`` ascending column
+``LAYER_SHIFT``              6 bits, shift                  ``(l * 68 + p) * 6``
+``COLUMN_LAYER``             3 bits, layer                  ``(c * 4 + k) * 3``, ``k`` ascending layer
+``COLUMN_SHIFT``             6 bits, shift                  ``(c * 4 + k) * 6``
+``COLUMN_POSITION``          7 bits, position ``p``         ``(c * 4 + k) * 7``
+``ENCODER_STEPS``            integer, program length
+``ENCODER_PROGRAM``          16 bits, one step              ``n * 16``
+``ENCODER_DENSE``            64 bits, row of D              ``i * 64``
+``ENCODER_PARITY_REGISTER``  4 bits, register of column     ``j * 4`` for parity column ``128 + j``
+``FREE_PARITY_BIT``          integer
+===========================  =============================  ==========================================
 
 3.3 Encoding
 ------------
@@ -348,8 +348,10 @@ Signal                     Width  Dir  Meaning
 =========================  =====  ===  =====================================================
 ``page_query_valid``       1      out  a page start waits, held until the reply
 ``page_query_tag``         16     out  its tag
+``page_query_probe``       1      out  the query is a probe (see below)
 ``page_reply_valid``       1      in   pulse: the answer to the query
 ``page_reply_load``        1      in   1: load into ``page_reply_entry``; 0: drain
+``page_reply_owed``        1      in   answer to a probe: a younger request owes the tag
 ``page_reply_entry``       1      in   entry of the page
 ``page_end_valid``         1      out  pulse: the loader has finished with a loading page
 ``page_end_entry``         1      out  its entry
@@ -359,6 +361,18 @@ Signal                     Width  Dir  Meaning
 
 When ``entry_abort`` rises for the page that is loading, the loader drops the
 rest of that page and reports ``page_end_valid`` with ``page_end_abort`` at 0.
+
+A page start that ``rst_llr_n`` flushes during its query still gets its
+reply. When that reply is a load, the loader keeps the entry and waits for
+the page to be sent again from codeword 0. While it waits, a first beat of
+codeword 0 with its own tag loads, and one with another tag is sent as a
+probe. The tracker answers a probe from the owed list without changing it,
+because the waiting request has already left the list. With
+``page_reply_owed`` at 0 no owed request has the tag, so the beat is drained
+and the entry keeps waiting. With ``page_reply_owed`` at 1 a younger request
+owes the tag, so the loader ends the waiting entry with ``page_end_abort``
+(``LLR_ABORT``) and then judges the beat afresh with a normal query. A probe
+that a second flush overtakes returns the loader to waiting.
 
 6.4 Loader to decoder
 ---------------------
@@ -383,25 +397,25 @@ is aborted is released by the decoder without being decoded.
 6.5 Decoder to tracker
 ----------------------
 
-=========================  =====  ===  =====================================================
-Signal                     Width  Dir  Meaning
-=========================  =====  ===  =====================================================
-``entry_cap``              8      in   cap of each entry, 4 bits each
-``entry_offset``           4      in   offset of each entry, 2 bits each
-``entry_abort``            2      in   level: stop codewords of this entry
-``entry_busy``             2      out  a slot holds a codeword of this entry
-``region_valid``           4      in   region ``k`` is released to an entry
-``region_entry``           4      in   that entry, one bit a region
-``merge_write_valid``      1      out  unload write
-``merge_write_ready``      1      in   the tracker takes the write this cycle
-``merge_write_address``    8      out  page word
-``merge_write_data``       128    out  decisions of block columns ``2w`` and ``2w+1``
-``codeword_done_valid``    1      out  pulse: a codeword has ended
-``codeword_done_entry``    1      out  its entry
-``codeword_done_index``    2      out  its codeword index
-``codeword_done_ok``       1      out  1: converged and unloaded; 0: reached the cap
-``codeword_done_iterations`` 4    out  iterations run
-=========================  =====  ===  =====================================================
+============================  =====  ===  =====================================================
+Signal                        Width  Dir  Meaning
+============================  =====  ===  =====================================================
+``entry_cap``                 8      in   cap of each entry, 4 bits each
+``entry_offset``              4      in   offset of each entry, 2 bits each
+``entry_abort``               2      in   level: stop codewords of this entry
+``entry_busy``                2      out  a slot holds a codeword of this entry
+``region_valid``              4      in   region ``k`` is released to an entry
+``region_entry``              4      in   that entry, one bit a region
+``merge_write_valid``         1      out  unload write
+``merge_write_ready``         1      in   the tracker takes the write this cycle
+``merge_write_address``       8      out  page word
+``merge_write_data``          128    out  decisions of block columns ``2w`` and ``2w+1``
+``codeword_done_valid``       1      out  pulse: a codeword has ended
+``codeword_done_entry``       1      out  its entry
+``codeword_done_index``       2      out  its codeword index
+``codeword_done_ok``          1      out  1: converged and unloaded; 0: reached the cap
+``codeword_done_iterations``  4      out  iterations run
+============================  =====  ===  =====================================================
 
 A slot unloads codeword ``k`` of entry ``e`` only while ``region_valid[k]``
 is set and ``region_entry[k]`` is ``e``, and holds its decisions until then.
@@ -579,6 +593,15 @@ reading that FIFO as soon as it sees the LLR port closing, which is at least
 one clk_llr cycle before the write pointer is reset, so no stale beat is read
 while the pointers jump. ``llr_tready`` opens only after the flush has
 ended.
+
+``llr_tready`` is also the last port to open. After the last pin rises, the
+LLR domain sees it in two or three clk_llr edges, and its sequence takes
+seven more until its ready rises. That ready reaches ``flush_done`` through
+a ``sync_bit`` and a register in two to four clk_core cycles, ``flush_done``
+comes back through a ``sync_bit`` in two or three clk_llr edges, and the
+input skid buffer's ready flop takes one more edge. With one lost sample at
+each of the three synchronizers this is 15 clk_llr cycles, or 37.5 ns, the
+reopen time of section 9.3 of the Interface.
 
 7.3 Scan
 --------

@@ -28,17 +28,17 @@ cut to 1.2:1. The height is rounded to a multiple of 2.16 um (eight rows and
 grid, and the width to a multiple of the 0.054 um site. The figures are
 listed in the next table.
 
-=====================================  ==============
-Item                                   Value
-=====================================  ==============
-standard cells, scan flops counted     13,022.9 um2
-macros (11 + 6 + 6)                    21,348.1 um2
-core at 53%                            64,851 um2
-core, snapped                          279.936 x 233.280 um
-utilization at floorplan               52.63%
-lane field between the inner columns  124.81 um
-space above the wall columns          23.28 um
-=====================================  ==============
+======================================  ====================
+Item                                    Value
+======================================  ====================
+standard cells, scan flops counted      13,022.9 um2
+macros (11 + 6 + 6)                     21,348.1 um2
+core at 53%                             64,851 um2
+core, snapped                           279.936 x 233.280 um
+utilization at floorplan                52.63%
+lane field between the inner columns    124.81 um
+space above the wall columns            23.28 um
+======================================  ====================
 
 3 Fit
 =====

@@ -63,19 +63,19 @@ and a macro within 10 ps of the target keeps its feed.
 The next table gives the end of the tree stage on the placement of run
 ``full_pass_sixth`` (4 threads, SS late and FF, placement estimates).
 
-=======================================  ====================  ====================
-Figure                                   Flow of cb6b553       With the change
-=======================================  ====================  ====================
-Macro offsets at SS, min / max           -78.9 / +97.6 ps      -69.6 / -46.5 ps
-Macros inside -80 to -40 ps              2 of 23               23 of 23
-Macro offsets at FF, min / max           -34.7 / +74.1 ps      -32.0 / -7.1 ps
-clk_core min / max / mean                337.0 / 405.2 / 356.5 340.8 / 411.0 / 360.9
-Setup WNS clk_core                       -1.5 ps               +0.1 ps
-Hold WNS at FF                           -45.4 ps              +10.0 ps
-Worst hold at a macro input              -45.4 ps (u_merged)   +10.1 ps
-Hold buffers                             6,489 (4.90%)         3,418 (2.66%)
-Hold buffers on macro inputs             778                   2
-=======================================  ====================  ====================
+=======================================  =====================  =====================
+Figure                                   Flow of cb6b553        With the change
+=======================================  =====================  =====================
+Macro offsets at SS, min / max           -78.9 / +97.6 ps       -69.6 / -46.5 ps
+Macros inside -80 to -40 ps              2 of 23                23 of 23
+Macro offsets at FF, min / max           -34.7 / +74.1 ps       -32.0 / -7.1 ps
+clk_core min / max / mean                337.0 / 405.2 / 356.5  340.8 / 411.0 / 360.9
+Setup WNS clk_core                       -1.5 ps                +0.1 ps
+Hold WNS at FF                           -45.4 ps               +10.0 ps
+Worst hold at a macro input              -45.4 ps (u_merged)    +10.1 ps
+Hold buffers                             6,489 (4.90%)          3,418 (2.66%)
+Hold buffers on macro inputs             778                    2
+=======================================  =====================  =====================
 
 The base ended with ``[WARNING RSZ-0064] Unable to repair all hold checks
 within margin``; the change ended without it. The 23 feed buffers on the
@@ -89,18 +89,18 @@ record, one corner a session, with the stage's placement estimates and the
 functional clocks; the other figures are the stage's timing report. The
 next table gives the result.
 
-=======================================  ====================  ====================
-Figure                                   Flow of cb6b553       With the change
-=======================================  ====================  ====================
-Macro offsets at SS, min / max           -78.7 / +79.6 ps      -74.3 / -50.2 ps
-Macros inside -80 to -40 ps              2 of 23               23 of 23
-Macro offsets at FF, min / max           -42.4 / +71.4 ps      -38.2 / -11.2 ps
-clk_core min / max / mean                337.0 / 405.4 / 356.2 340.5 / 412.1 / 360.8
-Setup WNS clk_core                       -3.6 ps               +3.0 ps
-Hold WNS at FF                           -35.4 ps              +9.9 ps
-Hold TNS at FF                           -208.3 ps             0.0 ps
-Hold buffers                             6,341 (4.80%)         3,293 (2.57%)
-=======================================  ====================  ====================
+=======================================  =====================  =====================
+Figure                                   Flow of cb6b553        With the change
+=======================================  =====================  =====================
+Macro offsets at SS, min / max           -78.7 / +79.6 ps       -74.3 / -50.2 ps
+Macros inside -80 to -40 ps              2 of 23                23 of 23
+Macro offsets at FF, min / max           -42.4 / +71.4 ps       -38.2 / -11.2 ps
+clk_core min / max / mean                337.0 / 405.4 / 356.2  340.5 / 412.1 / 360.8
+Setup WNS clk_core                       -3.6 ps                +3.0 ps
+Hold WNS at FF                           -35.4 ps               +9.9 ps
+Hold TNS at FF                           -208.3 ps              0.0 ps
+Hold buffers                             6,341 (4.80%)          3,293 (2.57%)
+=======================================  =====================  =====================
 
 The latest macros of the flow (``u_ingress.u_dirty1`` at +79.6 ps,
 ``u_tracker.u_merged`` at +78.1 ps) are the same as on the sixth pass's

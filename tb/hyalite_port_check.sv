@@ -11,7 +11,7 @@ module hyalite_port_check #(
   parameter bit    BLOCK_VALID   = 1,
   parameter bit    LLR_CLOSES    = 0,
   parameter int    CLOSE_EDGES   = 4,
-  parameter real   OPEN_NS       = 30.0
+  parameter real   OPEN_NS       = 37.5
 ) (
   input  logic             clk,
   input  logic             enable,
