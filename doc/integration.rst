@@ -16,14 +16,12 @@ The controller places it four times, one instance for each group of four
 NAND channels (Hyalite-RMW Specification, section 1). The open items
 are listed in section 8.
 
-Figures are from run ``trim_closure`` (release 1.1 of the block) unless a
-row says otherwise. That run took the RTL of commit 911e378 through the
-flow of commit 7b09ec7 to detailed route (run ``full_pass_eighth``) and
-through the swap stage with its clock trim, the final stage and the views
-of commit 5a60a24 (record Trim Closure). The hand-off views (LEF abstract,
-Liberty at SS, TT and FF, and constraints for each mode and corner) were
-built from the same layout, and the LEF and Liberty views are committed in
-``views/``.
+Figures are from run ``full_pass_ninth`` unless a row says otherwise.
+That run took the RTL of commit 358812c from synthesis to the final
+database and the views in one build folder, with the flow of release 1.1
+(record Ninth Full Pass). The hand-off views (LEF abstract, Liberty at SS,
+TT and FF, and constraints for each mode and corner) were built from the
+same layout, and the LEF and Liberty views are committed in ``views/``.
 
 1.1 Outline
 -----------
@@ -191,18 +189,19 @@ Clock          Edge   Period    Setup margin (ps)  Hold margin (ps)
 
 The insertion delay behind each clock port is given in the next table.
 Minimum and maximum are the internal clock latencies of the Liberty views
-(rising edge), read back into a top that instantiates the block
-(``make views-check``); they carry no derates and assume an ideal edge at
+(the rising ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each
+clock pin), which ``make views-check`` reads back into a top that
+instantiates the block; they carry no derates and assume an ideal edge at
 the port. The mean is the sign-off's mean arrival over the port registers
 of the domain.
 
 =============  ========  ========  ========  ========  ========  ========
 Clock          SS min    SS mean   SS max    FF min    FF mean   FF max
 =============  ========  ========  ========  ========  ========  ========
-``clk_core``   214.9     301.7     317.8     150.3     199.3     213.2
-``clk_fab``    166.1     189.5     207.2     105.2     118.3     128.4
-``clk_llr``    143.4     177.2     183.7     95.8      112.5     118.9
-``clk_scan``   292.9     399.1     415.3     204.4     259.2     268.7
+``clk_core``   216.2     302.0     318.1     151.3     199.3     215.5
+``clk_fab``    168.8     194.1     227.5     107.2     122.7     137.9
+``clk_llr``    154.0     179.6     181.9     101.8     114.2     116.8
+``clk_scan``   293.2     400.9     435.0     204.3     259.5     269.8
 =============  ========  ========  ========  ========  ========  ========
 
 All values are in ps. The top must treat each clock pin of the block as a
@@ -216,15 +215,15 @@ the stand-alone constraints, less the budgets of section 4.1).
 =============  ========  ========  ========  ========
 Clock          SS early  SS late   FF early  FF late
 =============  ========  ========  ========  ========
-``clk_core``   276.6     326.9     184.7     213.9
-``clk_fab``    173.5     205.6     109.2     127.5
-``clk_llr``    162.7     191.7     104.2     120.9
-``clk_scan``   368.4     425.7     242.5     276.8
+``clk_core``   279.2     324.8     185.0     213.6
+``clk_fab``    178.1     210.2     113.6     131.9
+``clk_llr``    165.6     193.7     106.0     122.3
+``clk_scan``   372.4     428.5     242.8     276.5
 =============  ========  ========  ========  ========
 
 The project's own target measures ``clk_core`` at SS with the derates of
-the constraints, over registers and macros, and finds 216.8 ps to
-347.0 ps with a late mean of 324.8 ps.
+the constraints, over registers and macros, and finds 217.3 ps to
+346.4 ps with a late mean of 324.0 ps.
 
 3.3 Program-port registers
 --------------------------
@@ -237,13 +236,12 @@ project's clock insertion target with the early and late derates.
 =====================  =========  =============  ============  ======
 Registers              Count      Earliest (ps)  Latest (ps)   Result
 =====================  =========  =============  ============  ======
-Program outputs        148        284.1          343.6         pass
-Behind ``prg_tready``  267        283.4          343.9         pass
+Program outputs        148        282.5          340.8         pass
+Behind ``prg_tready``  267        283.6          340.8         pass
 =====================  =========  =============  ============  ======
 
-The earliest (``u_encoder.u_stream.beat_data[1][62]``) lies 3.4 ps above
-the lower bound and the latest (``u_encoder.u_stream.beat_data[1][37]``)
-6.1 ps under the upper bound.
+The earliest (``prg_tuser[7]``) lies 2.5 ps above the lower bound and the
+latest (``prg_tdata[65]``) 9.2 ps under the upper bound.
 
 3.4 Skew bars
 -------------
@@ -256,23 +254,23 @@ project's targets at SS.
 =======================  =============  ==========  =============  ======
 Bar                      Clock          Limit (ps)  Measured (ps)  Result
 =======================  =============  ==========  =============  ======
-Port skew                ``clk_core``   50          17.7           pass
-Port skew                ``clk_fab``    62.5        17.3           pass
-Port skew                ``clk_llr``    125         6.3            pass
-Port skew                ``clk_scan``   500         34.4           pass
-Domain skew              ``clk_core``   80          77.2           pass
-Domain skew              ``clk_fab``    80          60.0           pass
-Domain skew              ``clk_llr``    80          57.0           pass
-Insertion                ``clk_core``   350         347.0          pass
-Insertion                ``clk_fab``    350         225.8          pass
-Insertion                ``clk_llr``    350         202.2          pass
-Clock slew at TT         all            60          47.4           pass
+Port skew                ``clk_core``   50          15.6           pass
+Port skew                ``clk_fab``    62.5        33.8           pass
+Port skew                ``clk_llr``    125         10.0           pass
+Port skew                ``clk_scan``   500         55.2           pass
+Domain skew              ``clk_core``   80          77.0           pass
+Domain skew              ``clk_fab``    80          78.6           pass
+Domain skew              ``clk_llr``    80          45.1           pass
+Insertion                ``clk_core``   350         346.4          pass
+Insertion                ``clk_fab``    350         245.9          pass
+Insertion                ``clk_llr``    350         200.8          pass
+Clock slew at TT         all            60          47.2           pass
 =======================  =============  ==========  =============  ======
 
-All 283 port registers of ``clk_core`` stand within 18 ps of the mean. The
-latest ``clk_core`` sink is the register ``u_decoder.app_write_data[599]``,
-and the 23 macros are clocked 57.4 to 76.5 ps ahead of the mean (Clock
-Offset Table).
+All 283 port registers of ``clk_core`` stand within 16 ps of the mean. The
+latest ``clk_core`` sink is the register
+``u_decoder.u_minima.g_word[14].bits[54]``, and the 23 macros are clocked
+46.2 to 76.4 ps ahead of the mean (Clock Offset Table).
 
 4 Port timing
 =============
@@ -320,25 +318,25 @@ period. Reset pins have no hold check.
 ---------
 
 The worst slack of each interface on the final layout, timed as in
-sign-off (``make port-timing PORT_RUN=trim_closure``,
+sign-off (``make port-timing PORT_RUN=full_pass_ninth``,
 ``scripts/integration/port_slack.tcl`` and ``port_table.py``), is given in
 the next table for func mode. Values are in ps. The port named is the
 worst for setup, followed by the worst for hold at FF where the two
 differ.
 
-======================  =========  =========  =========  =========  ========================================
+======================  =========  =========  =========  =========  =========================================
 Interface               Setup SS   Setup FF   Hold SS    Hold FF    Worst port
-======================  =========  =========  =========  =========  ========================================
-Fabric stream in        22.6       261.3      49.3       17.7       ``fab_in_tuser``, ``fab_in_tdata[6]``
-Completion ready in     225.8      366.4      53.2       18.1       ``cpl_tready``
-Fabric ready out        340.0      431.9      157.1      77.1       ``fab_in_tready``
-Completions out         333.3      433.3      110.8      56.1       ``cpl_tvalid``, ``cpl_tdata[18]``
-LLR stream in           1,092.5    1,217.0    47.1       14.3       ``llr_tdata[8]``, ``llr_tvalid``
-LLR ready out           1,177.7    1,253.7    131.3      65.5       ``llr_tready``
-Program out             345.8      461.8      108.7      49.1       ``prg_tdata[25]``, ``prg_tdata[19]``
-Program ready in        48.5       284.8      57.8       30.1       ``prg_tready``
-Resets (maximum delay)  453.0      667.7      none       none       ``rst_core_n``
-======================  =========  =========  =========  =========  ========================================
+======================  =========  =========  =========  =========  =========================================
+Fabric stream in        40.3       275.5      53.9       22.2       ``fab_in_tdata[7]``, ``fab_in_tdata[89]``
+Completion ready in     150.9      331.8      102.7      47.9       ``cpl_tready``
+Fabric ready out        347.3      438.7      151.6      71.6       ``fab_in_tready``
+Completions out         361.0      449.3      100.6      46.7       ``cpl_tvalid``, ``cpl_tdata[17]``
+LLR stream in           1,082.6    1,194.8    73.4       29.4       ``llr_tvalid``, ``llr_tuser[8]``
+LLR ready out           1,151.9    1,241.3    149.9      76.2       ``llr_tready``
+Program out             309.4      444.8      103.7      50.4       ``prg_tlast``, ``prg_tdata[35]``
+Program ready in        35.9       227.9      124.0      72.4       ``prg_tready``
+Resets (maximum delay)  417.2      644.4      none       none       ``rst_core_n``
+======================  =========  =========  =========  =========  =========================================
 
 The worst slack of each group in shift mode is given in the next table, in
 ps, with the ports named in the same way.
@@ -346,18 +344,17 @@ ps, with the ports named in the same way.
 ======================  =========  =========  =========  =========  =================================
 Ports                   Setup SS   Setup FF   Hold SS    Hold FF    Worst port
 ======================  =========  =========  =========  =========  =================================
-Functional inputs       5,385.6    5,610.1    4.1        3.6        ``fab_in_tuser``, ``llr_tvalid``
-Functional outputs      5,683.3    5,794.6    140.3      59.7       ``cpl_tvalid``, ``llr_tready``
-``scan_in``             5,578.0    5,681.9    41.9       18.8       ``scan_in[9]``, ``scan_in[14]``
-``scan_out``            5,593.0    5,715.8    134.4      69.2       ``scan_out[2]``, ``scan_out[13]``
-Resets (maximum delay)  354.1      604.8      none       none       ``rst_core_n``
+Functional inputs       5,351.5    5,561.8    7.1        8.2        ``prg_tready``, ``fab_in_tvalid``
+Functional outputs      5,641.7    5,773.5    148.1      59.2       ``prg_tlast``, ``cpl_tvalid``
+``scan_in``             5,556.3    5,680.3    60.2       24.6       ``scan_in[9]``, ``scan_in[2]``
+``scan_out``            5,581.9    5,725.2    121.4      64.2       ``scan_out[3]``, ``scan_out[1]``
+Resets (maximum delay)  313.5      581.5      none       none       ``rst_core_n``
 ======================  =========  =========  =========  =========  =================================
 
 Every port slack is positive at both corners. The smallest is the hold of
-``llr_tvalid`` in shift mode at FF (3.6 ps here, 2.3 ps in the sign-off
-run with its own extraction), which the swap stage keeps above its 2 ps
-margin by slower flavours on the port's path (record Threshold Swap ECO).
-The top should not count on more hold margin at that pin than this.
+the functional inputs in shift mode, 7.1 ps at SS (``prg_tready``) and
+8.2 ps at FF (``fab_in_tvalid``). The top should not count on more hold
+margin at those pins than this.
 
 4.3 Accuracy of the views
 -------------------------
@@ -443,15 +440,15 @@ domain (Hyalite-RMW Specification, section 7.3). Chain i runs from
 Domain     Clock          Chains                           Flops a chain
 =========  =============  ===============================  ===============
 LLR        ``clk_llr``    0                                716
-fabric     ``clk_fab``    2, 5                             954, 953
-core       ``clk_core``   1, 3, 4, 6, 7, 8, 10 to 15       1,019
-core       ``clk_core``   9                                1,013
+fabric     ``clk_fab``    3, 5                             954, 953
+core       ``clk_core``   1, 2, 4, 6, 7, 8, 10 to 15       1,019
+core       ``clk_core``   9                                1,015
 =========  =============  ===============================  ===============
 
-The chains hold 15,864 flops. The longest chain takes 1,019 shift cycles,
+The chains hold 15,866 flops. The longest chain takes 1,019 shift cycles,
 10.19 us at 100 MHz. The kit's scan flop has only an inverted output, so the
 data is inverted at every stage, and every chain of odd length (all but
-chains 0 and 2) returns it complemented. Each ``scan_out`` is gated by
+chains 0 and 3) returns it complemented. Each ``scan_out`` is gated by
 ``scan_en`` and stays low in func mode.
 
 The test pins are used as follows. ``test_mode`` is static and, when high,
@@ -462,37 +459,37 @@ the tester must let it settle before the next ``clk_scan`` edge.
 
 The timed shift simulation of the routed netlist (FF delays,
 ``tests/scan/run_scan.sh`` with the final SPEF) shifts 64 bits through
-every chain with no mismatch and all 15,848 scan links passing. The delay
-table annotated 230,778 wires and 178,527 cell paths, with no cell missing
+every chain with no mismatch and all 15,850 scan links passing. The delay
+table annotated 230,486 wires and 178,207 cell paths, with no cell missing
 and no wire left out; 2,176 cell paths have no matching path in the
 simulation models and are not simulated, and the macros' clock-to-output
 delays have no path in the macros' models either. This was run on the
-final database of run ``trim_closure``.
+final database of run ``full_pass_ninth``.
 
 7 Power and IR drop
 ===================
 
 Power at the workload (func mode, SS at 0.63 V, 120.6 us) is given in the
-next table, from the sign-off run of release 1.1. The activity comes from a
+next table, from the sign-off run of run ``full_pass_ninth``. The activity comes from a
 simulation without cell delays, so glitch power is left out, and the macro
 figures are estimates from their Liberty.
 
 =========================  ===========
 Group                      Power (mW)
 =========================  ===========
-Macros                     119.9
-Clock network              13.1
-Combinational cells        11.8
+Macros                     119.8
+Clock network              12.6
+Combinational cells        11.7
 Sequential cells           7.8
-Total                      152.6
+Total                      151.9
 =========================  ===========
 
-Leakage is 4.4 mW of the total. An instance draws about 242 mA at 0.63 V,
-and the four instances together about 610 mW. The clock network takes
-3.4 mW more than on release 1.0, whose tree had no branch feeds, macro
-feed pairs or SLVT clock gates. The share of each was not measured.
+Leakage is 4.4 mW of the total. An instance draws about 241 mA at 0.63 V,
+and the four instances together about 608 mW. The clock network takes
+2.9 mW more than on release 1.0 (9.7 mW), whose tree had no branch feeds,
+macro feed pairs or SLVT clock gates. The share of each was not measured.
 
-The static IR drop of the block on the layout of run ``trim_closure`` is
+The static IR drop of the block on the layout of run ``full_pass_ninth`` is
 given in the next table, with ideal supplies at the M9 pin stripes. The
 drops rest on the power above and are estimates for the same reason. The
 requirement is 3% a rail in all, and the drops of the block and the top
@@ -501,14 +498,14 @@ add, so the top is left 3% less the block's own drop.
 =====  ==========  =========  ========================================  ==================
 Rail   Drop (%)    Drop (mV)  Worst at                                  Left for the top
 =====  ==========  =========  ========================================  ==================
-VDD    1.82        11.5       ``macro_clock_buffer_8``                  1.18% (7.4 mV)
+VDD    1.75        11.0       ``macro_clock_buffer_8``                  1.25% (7.9 mV)
                               (69.28, 44.01 um)
-VSS    2.97        18.7       ``clkbuf_2_2_0_core_clock``               0.03% (0.2 mV)
+VSS    2.75        17.3       ``clkbuf_2_2_0_core_clock``               0.25% (1.6 mV)
                               (207.14, 130.68 um)
 =====  ==========  =========  ========================================  ==================
 
-The VSS drop meets the block's 3% but leaves the top almost nothing at
-that spot. It lies in the row at y = 130.68 um between x = 190 and 220 um,
+The VSS drop meets the block's 3% but leaves the top only 0.25% at that
+spot. It lies in the row at y = 130.68 um between x = 190 and 220 um,
 where release 1.0 had its worst VSS pin as well (2.01% at
 ``clkbuf_leaf_111_core_clock``, 4 um away). That row is in the 18.5 um
 channel between the slot B wall (top edge at y = 128.64 um) and the
@@ -516,11 +513,12 @@ dirty-line macros (bottom edge at y = 147.12 um). The core's M5 straps
 stand 5.4 um apart elsewhere, but none crosses the channel from x = 180.6
 to 229.2 um, so the rows there reach the grid through their M1 and M2
 rails over up to 24 um. The present tree puts a level-2 buffer of
-``clk_core`` (``clkbuf_2_2_0_core_clock``) in that row. Of the block's VSS
-pins, 203 lie over 2.5% and 550 over 2%, in this channel and along
-y = 40 um under the Q macros. The top must supply VSS there with no drop of
-its own to spare, or M5 straps must be added in the channel, which needs a
-new grid and route (section 8).
+``clk_core`` (``clkbuf_2_2_0_core_clock``) in that row. On release 1.1,
+203 of the block's VSS pins lay over 2.5% and 550 over 2%, in this channel
+and along y = 40 um under the Q macros; that count was not made again on
+this run. The top must supply VSS there with at most 0.25% of drop of its
+own, or M5 straps must be added in the channel, which needs a new grid and
+route (section 8).
 
 On run ``full_pass_fourth`` VSS dropped 3.99% at the ``clk_core`` trunk
 buffer, which stood in the top row under the merged-page macro's halo past
@@ -530,17 +528,19 @@ and of every macro (Hyalite-RMW Specification, section 7.4).
 8 Known open items
 ==================
 
-The release run of release 1.1 (record Trim Closure) gives
-``SIGNOFF PASS``, and the project's own targets pass on the same layout.
-The following items remain for the top.
+The sign-off run of run ``full_pass_ninth`` (``--record``, record Ninth
+Full Pass) gives ``SIGNOFF PASS``, and the project's own targets pass on
+the same layout. The following items remain for the top.
 
-- VSS drop. The block drops 2.97% on VSS against 3% (section 7), so the
-  top has 0.03% left in the row at y = 130.68 um, x = 190 to 220 um, where
+- VSS drop. The block drops 2.75% on VSS against 3% (section 7), so the
+  top has 0.25% left in the row at y = 130.68 um, x = 190 to 220 um, where
   no M5 strap crosses the channel above the slot B wall. The tree of
   release 1.0 had 2.01% there.
-- Margins. ``clk_core`` insertion is 347.0 ps against 350 ps, its skew
-  77.2 ps against 80 ps, and the earliest program-port register 283.4 ps
-  against 280 ps. The clock trim that set them aims 3 ps inside each bar.
+- Margins. ``clk_core`` insertion is 346.4 ps against 350 ps, its skew
+  77.0 ps against 80 ps, ``clk_fab`` skew 78.6 ps against 80 ps, and the
+  earliest program-port register 282.5 ps against 280 ps. The clock trim
+  that set the ``clk_core`` figures aims 3 ps inside each bar, and it does
+  not act on ``clk_fab``.
 
 The accuracy margins of section 4.3 were measured on an older layout. The
 macros have a typical view only, so every figure that includes a macro arc

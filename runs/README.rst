@@ -92,6 +92,12 @@ full_pass_eighth         7b09ec7         swap ECO     +22.6 ps        0     +3.6
 trim_closure             5a60a24 [16]    swap ECO     +22.6 ps        0     +3.6      .         .    clk_core 347.0 ps, skew 77.2 ps
 trim_closure             2821780 [17]    final        +22.6 ps        0     +2.3      .         0    record written, SIGNOFF FAIL
 trim_closure             c5afda9 [17]    final        +22.6 ps        0     +2.3      .         0    release run, SIGNOFF PASS
+full_pass_ninth          358812c [18]    placement    +6.1 ps         0     .         .         .    366 port buffers
+full_pass_ninth          358812c         clock tree   -22.6 ps        -0.8  -16.3     .         .    13,154 um2 (cells)
+full_pass_ninth          358812c         global rt.   +20.3 ps        0     +10.0     0         .    13,252 um2 (cells)
+full_pass_ninth          358812c         route        .               .     .         .         0    2 h 11 min (14), 38.3 GB
+full_pass_ninth          358812c         swap ECO     +23.3 ps        0     +2.0      .         .    clk_core 346.4 ps, skew 77.0 ps
+full_pass_ninth          7d167ec         final        +23.3 ps        0     +2.0      .         0    record written, SIGNOFF PASS
 =======================  ==============  ===========  ==============  ====  ========  ========  ===  ==============================
 
 TNS is in ns for the global-route runs. The clock-tree and global-route runs
@@ -236,3 +242,12 @@ round, as for ``full_pass_eighth``. [17] The ``--record`` run (views of
 commit 2821780) failed only faults, 6 of 7, since the planted
 ``wide_hold_buffers`` no longer broke the 10% share on this layout; the
 release run at c5afda9 ran with the fault that replaced it.
+
+Rows recorded in Ninth Full Pass. [18] ``full_pass_ninth`` lays out the RTL
+of commit 358812c from an empty build folder in a clean clone: ``make grt``
+on 12 threads, then ``make gds`` on 14 threads, the swap stage with its
+default of two threads a session; its final row is the ``--record`` run
+with the views of commit 7d167ec. Its clock-tree TNS is in ns, and its
+clock-tree hold is that of clk_scan (clk_core +9.7 ps), which global route
+repairs. Its swap ECO row is the stage's last round, as for
+``full_pass_eighth``.
