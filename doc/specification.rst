@@ -21,7 +21,7 @@ NAND channels.
 
 The block is built in ASAP7 at a core clock of 1.0 GHz. It holds 23 SRAM
 macros, and about 52,000 standard cells were planned (synthesis gives
-84,499). Its ports, packets, completions and reset behaviour are given in
+84,347 at commit 358812c). Its ports, packets, completions and reset behaviour are given in
 the Hyalite-RMW Interface. This document gives the code, the decoder and its
 schedule, the memories, the units and their signals, the clocking, the
 floorplan and the power grid.

@@ -168,6 +168,15 @@ signoff/hyalite_rmw.toml` is signed off. Python 3 needs numpy.
 A stage is redone when the content of its inputs changes. `NUM_THREADS`
 sets the thread count (default 8).
 
+Scripts and patches that the present layout does not use stay in the tree,
+outside the build and CI: `make eco`, the buffer-insertion ECO round, last
+run on the routed layout of commit db0e20f (record ECO Memory);
+`runs/clock_tree_load_limit.patch`, which applies to `flow/cts.tcl` at
+commit db0e20f (record Clock Tree with a Load Limit); `runs/macro_clock_feeds.patch`,
+which applies at commit cb6b553 (record Macro Clock Feeds); and
+`runs/clock_tree_only.sh` with the clock cluster scripts in `runs/`, run at
+commit 90e100d and after (record Clock Branch Feeds).
+
 ## Documents
 
 - `doc/specification.rst`: the design, code, decoder schedule, memories,
