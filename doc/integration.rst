@@ -16,7 +16,8 @@ The controller places it four times, one instance for each group of four
 NAND channels (Hyalite-RMW Specification, section 1). The open items
 are listed in section 8.
 
-Figures are from run ``full_pass_ninth`` unless a row says otherwise.
+Figures are from run ``full_pass_ninth`` (release 1.2 of the block) unless
+a row says otherwise.
 That run took the RTL of commit 358812c from synthesis to the final
 database and the views in one build folder, with the flow of release 1.1
 (record Ninth Full Pass). The hand-off views (LEF abstract, Liberty at SS,
@@ -528,7 +529,7 @@ and of every macro (Hyalite-RMW Specification, section 7.4).
 8 Known open items
 ==================
 
-The sign-off run of run ``full_pass_ninth`` (``--record``, record Ninth
+The release run of run ``full_pass_ninth`` (release 1.2, record Ninth
 Full Pass) gives ``SIGNOFF PASS``, and the project's own targets pass on
 the same layout. The following items remain for the top.
 

@@ -98,6 +98,7 @@ full_pass_ninth          358812c         global rt.   +20.3 ps        0     +10.
 full_pass_ninth          358812c         route        .               .     .         .         0    2 h 11 min (14), 38.3 GB
 full_pass_ninth          358812c         swap ECO     +23.3 ps        0     +2.0      .         .    clk_core 346.4 ps, skew 77.0 ps
 full_pass_ninth          7d167ec         final        +23.3 ps        0     +2.0      .         0    record written, SIGNOFF PASS
+full_pass_ninth          ab8f8a5         final        +23.3 ps        0     +2.0      .         0    release run, SIGNOFF PASS
 =======================  ==============  ===========  ==============  ====  ========  ========  ===  ==============================
 
 TNS is in ns for the global-route runs. The clock-tree and global-route runs
@@ -247,7 +248,8 @@ Rows recorded in Ninth Full Pass. [18] ``full_pass_ninth`` lays out the RTL
 of commit 358812c from an empty build folder in a clean clone: ``make grt``
 on 12 threads, then ``make gds`` on 14 threads, the swap stage with its
 default of two threads a session; its final row is the ``--record`` run
-with the views of commit 7d167ec. Its clock-tree TNS is in ns, and its
+with the views of commit 7d167ec, and the last the release run at ab8f8a5
+(release 1.2). Its clock-tree TNS is in ns, and its
 clock-tree hold is that of clk_scan (clk_core +9.7 ps), which global route
 repairs. Its swap ECO row is the stage's last round, as for
 ``full_pass_eighth``.

@@ -24,7 +24,9 @@ brought every clock target in with no hold swap. The sign-off run,
 ``signoff run signoff/hyalite_rmw.toml --record`` at commit 7d167ec (the
 views of this run committed), ends ``SIGNOFF PASS`` with 30 checks
 passing, and every own check of ``make signoff`` passes on the same build
-(section 4).
+(section 4). The release run at commit ab8f8a5, which holds the record's
+``runs/signoff.csv``, ends ``SIGNOFF PASS`` with 31 checks passing, so this
+layout is release 1.2 of the block.
 
 2 Stages to global route
 ========================
@@ -178,6 +180,12 @@ lane register at FF in func mode. The mutant check's survivors are 9, 97
 and 103. Survivor 103 inverts a bit of the reset value of the encoder's
 codeword count, which the idle state sets again before any use.
 
+The release run, ``signoff run signoff/hyalite_rmw.toml --release`` in a
+clean clone of commit ab8f8a5 on the same build, took 52 minutes and ends::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS hyalite_rmw: 31 passed; not applicable: frozen, antenna, levels
+
 The own checks that ``make signoff`` runs after the sign-off command ran
 one by one on the same build: ``make targets`` (section 3),
 ``make scan-enable-check`` (15,866 registers, none failing),
@@ -191,8 +199,7 @@ The block picture ``full_pass_ninth.png`` was drawn by
 5 Not run or not checked
 ========================
 
-The ``--release`` run of this layout was started at commit ab8f8a5 and
-had not ended when this record was written. ``make signoff`` was not run
+``make signoff`` was not run
 as one command, and the stage thread counts differ (12 to global route, 14
 after), which the content stamps do not cover. The accuracy of the views
 against the block (Integration Notes, section 4.3) was not measured on
